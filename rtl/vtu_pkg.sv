@@ -68,4 +68,21 @@ package vtu_pkg;
   localparam logic DESC_LEVEL_LOWER = 1'b0;
   localparam logic DESC_LEVEL_ROOT = 1'b1;
 
+  // ray constants, fixed at setup
+  typedef struct packed {
+    logic [FIX_BITS-1:0]              t_max;
+    logic [FIX_BITS-1:0]              t_end;
+    logic [2:0][FIX_BITS-1:0]         dir;
+    logic [2:0][FIX_BITS-1:0]         inv_dir;
+    logic [2:0][FIX_BITS-1:0]         origin;
+    logic [TAG_BITS-1:0]              tag;
+  } ray_const_t;
+
+  // walk state: index [0] is x
+  typedef struct packed {
+    logic [FIX_BITS-1:0]              t;
+    logic [2:0][FIX_BITS-1:0]         tmax;
+    logic [2:0][COORD_BITS-1:0]       voxel;
+  } dda_state_t;
+
 endpackage
