@@ -1,0 +1,413 @@
+Psyllidon-VTU specification
+===========================
+
+Psyllidon-VTU walks rays through a sparse volume and returns, for each ray, the first active voxel that it meets. One tile serves one multiprocessor cluster of the GPU. It is built in ASAP7 at 850 MHz as a top level, ``vtu``, that holds four placements of one hardened partition, ``vtu_slice``. Rays enter from the shader core on the west edge and records leave on the same edge. Node words come from L1 on the south edge, and the driver programs the tile over AXI4-Lite on the north edge.
+
+This page describes how the tile is built: its levels and units, the traversal pipelines, clocks, floorplan, timing budgets, power and scan. What you see at the ports and registers, including the traversal arithmetic and the reset rules, is given in the Psyllidon-VTU interface specification. The ports and rules between a slice and the top are given in Partition boundary.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - planned cells
+     - SRAMs
+   * - top
+     - ``vtu``
+     - 16,000
+     - 4 × ``fakeram_256x128`` (upper-node cache)
+   * - slice, placed 4 times
+     - ``vtu_slice``
+     - 26,000 each
+     - 2 × ``fakeram7_64x256`` (ray records), 1 × ``fakeram_256x128`` (lower-node cache), 2 × ``fakeram7_64x256`` (leaf masks)
+
+The slice is instantiated with no parameter override, so all four placements are the same database. Its size is set by ``ENGINES`` in ``vtu_pkg``, the number of DDA engines in each slice. ``ENGINES`` is 2, which sets the tile's target at 8 voxel tests per core cycle, or 6.8 billion per second at 850 MHz.
+
+The engines set the slice's area, so their number is confirmed by the trial synthesis, and any value from 1 to 3 is accepted. The range stops at 3 for two reasons. The slice reports its voxel tests on a 3-bit ``steps`` port, and a slice makes at most 2 × ``ENGINES`` tests in a cycle (one in each engine and one in each standby register), so 3 engines with 6 tests are the most that the port can count. Every engine also shares the slice's one lower-node SRAM port for its restarts. An average leaf visit of 8 voxels costs an engine 7 cycles, so 3 engines offer about 0.43 restarts per cycle to that port, which fills need as well.
+
+Units
+-----
+
+Top (``vtu``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``vtu_ray_port``
+     - ray input skid buffer and hit output register at the west pins, and one pipeline stage each way along the ray corridor
+   * - ``vtu_dispatch``
+     - sends rays to slices against per-slice credits, in groups of consecutive rays to one slice, so that neighbouring rays share that slice's caches
+   * - ``vtu_hit_merge``
+     - merges the four slices' record streams into one
+   * - ``vtu_root_table``
+     - 16 root entries (key, upper-node address, valid), written over AXI4-Lite while the tile is idle
+   * - ``vtu_upper_cache``
+     - one upper-node slot for each root entry, in four banks, the descent pipeline for all four slices, and upper-node fills
+   * - ``vtu_node_fetch``
+     - arbitrates upper-node fills and the slices' misses onto the L1 request port, keeps requests in order, holds the response buffer, returns credits and routes fill words
+   * - ``vtu_registers``
+     - AXI4-Lite slave on ``clk_axi``, control and status registers
+   * - ``vtu_counters``
+     - performance counters and status flags on ``clk``, read by ``vtu_registers`` over timed paths
+   * - ``vtu_clock_divider``
+     - makes ``clk_axi`` from ``clk`` through a clock gate, aligned to ``clk_axi_phase``
+
+Slice (``vtu_slice``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``vtu_ray_setup``
+     - clips a new ray to its t range, recovers the direction from the reciprocal with a shared iterative divider, and computes the first DDA state
+   * - ``vtu_ray_store``
+     - 64 ray records of 512 bits in two 64x256 SRAMs, the free list and the SRAM port arbiter
+   * - ``vtu_lower_cache``
+     - 32 lower-node slots of 8 words in one 256x128 SRAM, with tags
+   * - ``vtu_leaf_cache``
+     - 64 leaf masks of 512 bits in two 64x256 SRAMs read together, with tags and value bases
+   * - ``vtu_restart``
+     - the restart pipeline from a leaf exit to the first voxel test in the next leaf
+   * - ``vtu_dda_engine``
+     - ``ENGINES`` copies, each walking one leaf one voxel per cycle, with a standby register for the next ray
+   * - ``vtu_descent_port``
+     - descent requests to the top's upper level and their answers
+   * - ``vtu_cell_exit``
+     - the skip of an empty cell of 8, 64 or 1024 voxels, with the fresh DDA state where the ray leaves it
+   * - ``vtu_miss_unit``
+     - merges misses on one node, sends them to the top, writes fills and wakes the waiting rays
+   * - ``vtu_hit_unit``
+     - builds the record, including the value index
+
+Both levels use the same wrappers: ``vtu_sram_256x128``, ``vtu_sram_64x256``, ``vtu_clock_gate`` (the ICG cell) and ``vtu_reset_sync``. The 64x256 macro ships with an empty stub only, so the project writes its simulation model.
+
+Traversal pipelines
+-------------------
+
+The dispatcher gives each ray to a slice, whose setup unit clips it and asks the top for a descent from the root. The top matches the ray's voxel against the root table, reads one upper mask word and answers with the lower node's address, or with the empty cell and its level. For an empty cell the slice computes where the ray leaves it and asks again from there. The slice then finds or fetches the lower node and the leaf and hands the ray to an engine with the leaf's 512-bit mask. The engine steps until it finds an active voxel (a hit), passes the ray's t maximum (a miss) or crosses the leaf's boundary. At a leaf boundary the ray restarts from the nearest cached ancestor that still contains it: the same lower node if it does, else the upper level at the top, else the root.
+
+Descent
+~~~~~~~
+
+A descent from a slice through the shared upper level returns to that slice within 8 cycles when no other descent wants the same bank in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - the request leaves the slice's output register and reaches the spine's input register
+   * - 2
+     - root match and bank select
+   * - 3
+     - read the upper-node bank
+   * - 4
+     - masked popcount plus the stored count, and the child bit
+   * - 5
+     - add the child base, response register
+   * - 6
+     - the response reaches the slice's input register
+   * - 7 and 8
+     - spare, for a repeater stage where a placement needs one
+
+The 64 words of upper slot i are spread over the four SRAMs by the skewed bank number (w[1:0] + w[3:2] + w[5:4]) mod 4 of word w, so that descents through neighbouring regions use different banks. These rules apply under contention:
+
+* Descents for the same word in the same cycle share one read.
+* Each other descent that wants the same bank in the same cycle adds one cycle.
+* Each slice's descents are kept in order in a queue of 4, and the queue's head waits while its upper slot is being filled.
+
+Restart
+~~~~~~~
+
+The restart loop is the critical path. A ray that leaves a leaf under a cached lower node, into a cached leaf, tests its first voxel within 7 cycles when it finds the SRAM ports free and its engine's standby register empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - arbitrate for the lower-node SRAM (the next word address was formed during the visit, since the exit face is known at leaf entry)
+   * - 2
+     - read the lower-node SRAM
+   * - 3
+     - masked popcount plus the stored count, and the child bit
+   * - 4
+     - add the child base, match the leaf tag
+   * - 5
+     - read both leaf-mask SRAMs
+   * - 6
+     - load the mask and DDA state into the engine's standby register
+   * - 7
+     - first voxel test, in the standby register
+
+These rules apply under contention:
+
+* Restarts take the lower-node and leaf SRAM ports ahead of fills, and a fill word waits at most 2 cycles for a port that restarts hold.
+* Each other restart that wants the same SRAM port in the same cycle adds one cycle.
+* A ray that reaches the last stage while its standby register is full waits there.
+* An engine never waits for the pipeline. A ray that leaves a leaf while the pipeline cannot take it is written back to its ray record and queued for restart. Engines, standby registers and the pipeline therefore cannot block each other.
+
+A child bit of 0 in cycle 3 is an empty cell of 8, and the ray goes to the cell exit instead of the leaf SRAMs. Rays that were woken by a fill, and rays whose descent returned a lower node, enter the same pipeline after a ray-store read of their state.
+
+Engines
+~~~~~~~
+
+The DDA step takes one cycle: the three-way minimum of the crossing distances, the advance, and the active-bit test of the next voxel. To fit the cycle, the engine looks up the active bits of all three candidate voxels while it compares, and the minimum selects one of them.
+
+The first voxel of a visit is tested in the standby register. While the current ray walks, the engine also computes the standby ray's next step, so in the cycle in which the current ray hits, ends or leaves the leaf, the engine takes the standby ray with that step done and tests a voxel. A visit of n voxels therefore costs the engine n − 1 cycles, and the engine loses no cycle at a leaf exit when its standby register is full.
+
+Throughput is voxel tests per engine per core cycle, with the first-voxel tests of the standby registers included, and the target is 1.0. The workload run of the top-level testbench measures it over a window in which every slice has rays to spare, with misses counted, and prints ``FIGURE steps_per_engine_cycle``. The interface specification (Latency and throughput) defines the figure.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+A miss allocates a cache slot, merges later misses on the same node and parks its rays until the fill is written. A slot is not reused while a ray still depends on it. L1 answers in request order, and the tile grants one credit for each free entry of its 8-entry response buffer, so a fill is never refused. The fill and replay protocol is model-checked with ``make model``: a message model of the slices, the fetch arbiter, L1 and the credits, and a cycle model of the restart pipeline with its tag tables, fills, evictions, engines and standby registers. The models' scope and results are documented beside them.
+
+The root table and a cache flush change only while the tile is idle, and every accepted write to root entry i also clears the valid tag of upper slot i. The interface specification (Registers) gives the rules as you see them at the port.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - used by
+   * - ``clk``
+     - input port
+     - 1.176 ns (850 MHz)
+     - everything but the register block
+   * - ``clk_axi``
+     - generated clock on the output of the clock gate in ``vtu_clock_divider``, divided by 2 from ``clk``
+     - 2.353 ns (425 MHz)
+     - ``vtu_registers`` and the AXI4-Lite port
+   * - ``clk`` in mode ``shift``
+     - input port
+     - 10 ns (100 MHz)
+     - every scan flop
+
+``clk_axi`` is synchronous to ``clk`` and shares its tree, so transfers between the two are timed paths and need no synchronizer. Logic on ``clk`` acts on a ``clk_axi`` transfer only in the core cycle that the divider's enable marks.
+
+The GPU's clock controller drives ``clk_axi_phase``, and the tile registers it at the pin. The clock gate is enabled only in a cycle in which the registered phase is high and was low in the cycle before, so a wrong phase can drop a ``clk_axi`` pulse but never add one. The divider has no reset, and the phase keeps running through both resets, so an AXI4-Lite reset during a core reset still sees its clock. The interface specification (Clocks) gives the edge at which ``clk_axi`` rises.
+
+Mode ``func`` times the design at 850 and 425 MHz. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and times the chains at 100 MHz. In ``test_mode`` the divider passes ``clk`` unchanged, so one clock shifts and captures. Setup is checked at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 35 ps setup uncertainty and 8 ps hold uncertainty. The SRAMs have a typical view only and carry a 10% derate, so figures that rest on them are estimates.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI4-Lite domain. Each passes a ``vtu_reset_sync`` and then resets its domain synchronously, because the ASAP7 scan flop has no asynchronous reset. Each slice gets the core reset already synchronized and registered at the top, and may register it up to twice more. Clock-gated registers that the function needs reset are reset by raising their gate's enable during reset.
+
+What each reset does alone, its minimum length and the port behaviour during and after it are given in the interface specification (Resets and Node fetch).
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle near 496 × 248 um. It is fixed at RTL freeze from the trial synthesis and the slices' 54% utilization. A vertical spine of top logic about 80 um wide runs from the north edge to the south edge through the middle, and the four slices stand in the quadrants.
+
+::
+
+   north: AXI4-Lite, clk, resets, phase, scan
+   +------------------+----------+------------------+
+   | slice NW  (R0)   |          | slice NE  (MY)   |
+   |            pins >|  spine   |< pins            |
+   +------------------+ [S0][S1] +------------------+  plain channel, 12 um at most
+   ray corridor 30 um | [S2][S3] |                  |
+   +------------------+          +------------------+
+   | slice SW  (MX)   |          | slice SE  (R180) |
+   |            pins >|          |< pins            |
+   +------------------+----------+------------------+
+   west: ray in, hit out at the corridor   south: node fetch
+
+Slice size
+~~~~~~~~~~
+
+A slice is about 208 × 109 um, or 22,672 um2. Its five macros take 7,629 um2 (four 64x256 at 33.25 × 46.8 um and one 256x128 at 16.72 × 84 um). Utilization is the placed instance area, macros included, over the slice's area. At 54% that is 12,243 um2, which leaves 12,243 − 7,629 = 4,614 um2 for 26,000 cells. The first outline therefore assumes an average of 0.18 um2 for each placed cell. The trial synthesis gives the real average, and at a fixed height of 109 um each 0.01 um2 more adds about 4.4 um to the slice's width and 8.8 um to the die's.
+
+The height of 109 um holds a stack of two 64x256 macros (93.6 um) with about 7.7 um above and below, and the 84 um of the 256x128. The pin edge of 109 um holds the slice's 606 ports at one pin on every second M4 track (96 nm) in 58 um.
+
+Die size
+~~~~~~~~
+
+The width is two slices and the spine, 2 × 208 + 80 = 496 um. The height on the west side is two slices and the ray corridor, 2 × 109 + 30 = 248 um. That gives the 2:1 ratio, and a die area of 0.123 mm2.
+
+The ray corridor between the two western slices carries the 308 ray and hit pins (210 in, 98 out) from the west edge to the spine. At one pin on every second M4 track they need 308 × 96 nm = 29.6 um of edge, so the corridor is about 30 um. Along its 208 um it has 625 M4 tracks and 468 M6 tracks, so the routes take about half of M4 and leave room for the corridor's pipeline stage. These routes must be horizontal, and the top can route over a slice only on M7, which runs vertically. Every horizontal top-level route therefore uses the corridor, a channel or the spine.
+
+The eastern slices stand closer together, so the plain channel between them stays within 12 um. The remaining 248 − 218 − 12 = 18 um lie along the north and south edges of the eastern half.
+
+Spine
+~~~~~
+
+From north to south, the spine holds the register block, counters and clock divider, then the dispatcher and hit merge, then the four upper-node SRAMs as a 2 × 2 block at the centre, then node fetch at the south pins. The SRAM block is 2 × 16.72 = 33.4 um wide and 2 × 84 = 168 um tall, where four macros in a row would need 67 um of width. The left pair's pins face west and the right pair's face east. The rest of the 80 um width gives a strip of about 23 um beside each pin edge, which holds the descent pipeline and the root table at the centre line, next to the slices' descent pins. The 80 um above and below the block hold the other units.
+
+If every top cell lay in the spine at 0.18 um2, the spine's 19,840 um2 would be 43% used, macros included. The margin goes to the corridor's repeaters and the denser power straps over the SRAMs.
+
+Slice placements
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - orientation
+     - pin edge
+   * - NW
+     - R0
+     - east
+   * - SW
+     - MX
+     - east
+   * - NE
+     - MY
+     - west
+   * - SE
+     - R180
+     - west
+
+Every slice has its pins on the edge that faces the spine. The orientations let one pin assignment serve all four placements. The descent pins sit at the south end of the pin edge in R0, so in every placement they lie near the die's horizontal centre line, beside the upper-node SRAMs. All four slices are then the same distance from the descent pipeline, and no placement is the farthest.
+
+Inside a slice
+~~~~~~~~~~~~~~
+
+The macros stand in columns, with their pins facing the logic. The table gives the columns of a slice in R0, from the far (west) edge toward the pin edge. Both macro types have their pins on their west edge in R0, so a macro whose pins face east is placed MY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - width
+     - contents
+     - pins
+   * - about 33 um
+     - the two leaf-mask SRAMs, stacked (93.6 um)
+     - east
+   * - about 55 um
+     - DDA engines, leaf tags and the restart pipeline
+     - 
+   * - about 17 um
+     - the lower-node SRAM
+     - west, toward the restart pipeline
+   * - about 33 um
+     - the two ray SRAMs, stacked
+     - east
+   * - about 70 um
+     - ray setup, descent port, cell exit, miss unit, hit unit and the boundary registers, beside the pin edge
+     - 
+
+Routing layers
+~~~~~~~~~~~~~~
+
+A slice routes on M1 to M6. The top routes signals up to M7 and uses M8 and M9 for power only.
+
+Timing budgets
+--------------
+
+A flop-to-flop path inside one level at SS has about 960 ps for logic and wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 1,176
+   * - setup uncertainty
+     - −35
+   * - scan flop clock to output
+     - −95
+   * - setup
+     - −36
+   * - left
+     - 1,010
+   * - after the 5% derate (÷ 1.05)
+     - 962, used as 960
+
+An SRAM read costs about 240 ps of this, with its 10% derate. A path between the levels has about 930 ps, because each level's half of the path is budgeted with its own 35 ps of uncertainty (see Slice ports below). The second 35 ps covers the skew between the top's tree and a slice's tree at the boundary registers, and the top's tree reaches those registers at about the slices' own insertion delay.
+
+Top ports
+~~~~~~~~~
+
+An external delay of x% of the clock leaves (100 − x)% inside. From that share, an input path loses the uncertainty and setup (71 ps), an output path the uncertainty and clock to output (130 ps), and both are then derated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - inside
+     - pin to register
+     - register to pin
+   * - ray and hit
+     - 45% of ``clk``
+     - 647 ps
+     - 549 ps
+     - 492 ps
+   * - ``clk_axi_phase``
+     - 45% of ``clk``
+     - 647 ps
+     - 549 ps
+     - 
+   * - node fetch
+     - 65% of ``clk``
+     - 412 ps
+     - 325 ps
+     - 269 ps
+   * - AXI4-Lite
+     - 40% of ``clk_axi``
+     - 1,412 ps
+     - 1,277 ps
+     - 1,221 ps
+   * - every port in ``shift``
+     - 50% of 10 ns
+     - 5,000 ps
+     - 
+     - 
+
+Node fetch has little room inside, so its registers sit at the south pins. Outputs, and the inputs of receiving channels, are registered at their pins. A ready input of a sending channel (``hit_ready``, ``fetch_req_ready``, ``s_axi_bready``, ``s_axi_rready``) goes through a buffer tree straight to the load enable of that channel's output register, because a registered ready would send a transfer twice. That tree must fit the pin-to-register figure of its port. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loads 5 fF.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port is registered on both sides of the boundary, so each boundary path is register to register and the budget is simple. The slice is budgeted by one set of constraints that holds in all four placements: every input and every output has an external delay of 50% of ``clk`` (588 ps). Inside the slice this leaves (588 − 71) ÷ 1.05 = 492 ps from an input pin to its register and (588 − 130) ÷ 1.05 = 436 ps from a register to an output pin. The top's side of each path gets the same split, so a boundary path has 436 + 492 = 928 ps, the 930 ps above. The mirrored placements keep every slice's pins next to the spine, so the same split fits each of them, and the flat timing run across both levels confirms it.
+
+Power
+-----
+
+Each level has its own grid. A slice uses M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top connects to them on M7 and adds M8 and M9 straps over the whole die, denser over the spine's SRAMs.
+
+For analysis the package feeds each rail through bumps on a 40 um grid, about 72 for each rail on the 496 × 248 um die, with the two rails offset by 20 um in x and y. Each bump is modelled by its feed points on the M9 straps under a 12 um pad.
+
+The static IR-drop limit of 2.5% per rail is shared between the levels, because their drops add. The top gets 2.0% (12.6 mV at 0.63 V) and a slice 0.5% (3.2 mV). The design review (DR-13) estimated about 1.6% at the top for about 160 mW, with the spine's SRAMs drawing about 2.3 times the average current density, and about 0.2% inside a slice. The top's IR-drop run loads each slice's supply pins with that slice's own workload power, SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power at 850 MHz
+     - at the top
+     - in each slice
+   * - ``fakeram_256x128``
+     - 6 mW
+     - 4 (24 mW)
+     - 1 (6 mW)
+   * - ``fakeram7_64x256``
+     - 4 mW
+     - none
+     - 4 (16 mW)
+
+The SRAMs together take 24 + 4 × 22 = 112 mW. SLVT cells stay at or below 28% of the cells at each level, with LVT and RVT used first.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, except the two flops of each reset synchronizer. Each slice has 8 chains and the top has 8 more, and all 40 reach the top's ``scan_in`` and ``scan_out`` ports, in the order given in the interface specification (Ports). Chains of one slice stay inside it, so the four placements keep one netlist.
+
+Every register group of 16 bits or more that loads under one common enable sits behind a ``vtu_clock_gate``. The gate's test enable is ``scan_en`` or ``test_mode``, so every gate is open while you shift.
