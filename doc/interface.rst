@@ -312,7 +312,7 @@ A read and a write of the same register accepted in the same ``clk_axi`` cycle m
 Clocks
 ------
 
-``clk_axi`` runs at half of ``clk`` and is made in the tile from ``clk`` through a clock gate. The tile registers ``clk_axi_phase`` on ``clk``, and ``clk_axi`` rises at the first rising edge of ``clk`` after the one that samples ``clk_axi_phase`` high, provided that the edge before that sampled it low. The tile's ``clk_axi`` therefore rises two core edges after the edge at which the clock controller raises ``clk_axi_phase``. The GPU's clock controller drives ``clk_axi_phase`` high in alternate core cycles, so that the tile's ``clk_axi`` rises with the AXI4-Lite master's clock. A phase held high for several cycles gives one ``clk_axi`` edge, and a dropped phase pulse drops one edge. The divider has no reset, and ``clk_axi_phase`` keeps running through both resets. In ``test_mode`` ``clk_axi`` is ``clk``.
+``clk_axi`` runs at half of ``clk`` and is made in the tile from ``clk`` through a clock gate. The tile registers ``clk_axi_phase`` on ``clk``, and ``clk_axi`` rises at the second rising edge of ``clk`` after the one that samples ``clk_axi_phase`` high, provided that the edge before that sampled it low. The gate's enable is itself registered, which is where the second edge comes from. The tile's ``clk_axi`` therefore rises three core edges after the edge at which the clock controller raises ``clk_axi_phase``. The GPU's clock controller drives ``clk_axi_phase`` high in alternate core cycles, so that the tile's ``clk_axi`` rises with the AXI4-Lite master's clock. A phase held high for several cycles gives one ``clk_axi`` edge, and a dropped phase pulse drops one edge. The divider has no reset, and ``clk_axi_phase`` keeps running through both resets. In ``test_mode`` ``clk_axi`` is ``clk``.
 
 The AXI4-Lite port is timed against ``clk_axi`` and every other port against ``clk``.
 
