@@ -307,7 +307,7 @@ The AXI4-Lite slave has a 12-bit byte address, 32-bit data and one transaction o
 
 **Core reset.** While the core is in reset ``STATUS.CORE_RESET`` reads 1, reads of the counters and the root table return SLVERR and data 0, and writes to ``CONTROL`` and the root table return SLVERR and change nothing. ``ID``, ``CONFIG`` and ``STATUS`` read normally.
 
-A read and a write of the same register accepted in the same ``clk_axi`` cycle may see each other in either order.
+Address bits 1:0 are not decoded. ``STATUS.IDLE`` reads 1 while the core is in reset. A read and a write of the same register accepted in the same ``clk_axi`` cycle may see each other in either order.
 
 Clocks
 ------
@@ -334,7 +334,7 @@ Both resets are synchronized in the tile and may be asserted and released at any
      - 4 cycles of ``clk_axi``
      - the AXI4-Lite slave: any transaction in progress is dropped
 
-No port accepts a transfer while the logic behind it is in reset. During the core reset and until its logic is ready, ``ray_ready``, ``hit_valid``, ``fetch_req_valid`` and ``fetch_rsp_credit`` are 0. During the AXI4-Lite reset every ready and valid output of the AXI4-Lite port is 0. The AXI4-Lite reset alone leaves rays in flight, the root table and the counters as they were. A write that was in progress when it came has either taken effect in full or not at all. The core reset alone leaves the AXI4-Lite slave running, with the responses given above.
+No port accepts a transfer while the logic behind it is in reset. Because both resets pass a synchronizer, the tile acts on a reset 3 cycles of its clock after the pin falls and on its end 3 cycles after the pin rises. From 3 cycles after ``rst_n`` falls until its logic is ready, ``ray_ready``, ``hit_valid``, ``fetch_req_valid`` and ``fetch_rsp_credit`` are 0, and from 2 cycles of ``clk_axi`` after ``s_axi_aresetn`` falls the same holds for the AXI4-Lite outputs. During the AXI4-Lite reset every ready and valid output of the AXI4-Lite port is 0. The AXI4-Lite reset alone leaves rays in flight, the root table and the counters as they were. A write that was in progress when it came has either taken effect in full or not at all. The core reset alone leaves the AXI4-Lite slave running, with the responses given above.
 
 Latency and throughput
 ----------------------
