@@ -5,6 +5,7 @@
     "rtl/vtu_clock_gate.sv",
     "rtl/vtu_sram_256x128.sv",
     "rtl/vtu_sram_64x256.sv",
+    "rtl/vtu_multiplier.sv",
     "rtl/vtu_divider.sv",
     "rtl/vtu_ray_setup.sv",
     "rtl/vtu_cell_exit.sv",
