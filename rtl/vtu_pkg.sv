@@ -2,7 +2,7 @@
 package vtu_pkg;
 
   // sizing
-  localparam int ENGINES = 2;
+  localparam int ENGINES = 1;
   localparam int SLICES = 4;
   localparam int RAY_SLOTS = 64;
   localparam int RAY_ID_BITS = 6;
