@@ -1,0 +1,2415 @@
+// Tile testbench
+module vtu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vtu_ref_pkg::*;
+
+  // reset settle times, in edges of the reset's own clock
+  localparam int CORE_SETTLE = 6;
+  localparam int AXI_SETTLE = 4;
+  localparam int CORE_RESET_MIN = 8;
+  localparam int AXI_RESET_MIN = 4;
+
+  // node fetch credits
+  localparam int FETCH_ENTRIES = 8;
+
+  // cycles without progress before a wait is judged stuck
+  localparam longint RAY_STALL_LIMIT = 4000;
+  localparam longint AXI_STALL_LIMIT = 3000;
+  localparam int CREDIT_START_LIMIT = 4;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CONTROL = 12'h00C;
+  localparam logic [11:0] REG_CYCLES = 12'h010;
+  localparam logic [11:0] REG_STEPS = 12'h018;
+  localparam logic [11:0] REG_RAYS = 12'h020;
+  localparam logic [11:0] REG_RECORDS = 12'h028;
+  localparam logic [11:0] REG_FETCHES = 12'h030;
+  localparam logic [11:0] REG_ROOT = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h5654_5531;
+  localparam logic [31:0] FLUSH = 32'd1;
+  localparam logic [31:0] SNAPSHOT = 32'd2;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int ROOT_KEY = 0;
+  localparam int ROOT_LOW = 1;
+  localparam int ROOT_HIGH = 2;
+  localparam logic [31:0] ROOT_FIELDS [3] = '{32'h8000_003F, 32'hFFFF_FFFF, 32'h0000_000F};
+
+  // tile ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         s_axi_aresetn = 1'b0;
+  logic         clk_axi_phase = 1'b0;
+  logic         ray_valid = 1'b0;
+  logic         ray_ready;
+  logic [207:0] ray_data = '0;
+  logic         hit_valid;
+  logic         hit_ready = 1'b0;
+  logic [95:0]  hit_data;
+  logic         fetch_req_valid;
+  logic         fetch_req_ready = 1'b0;
+  logic [39:0]  fetch_req_addr;
+  logic         fetch_rsp_valid = 1'b0;
+  logic [127:0] fetch_rsp_data = '0;
+  logic         fetch_rsp_credit;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
+
+  vtu dut (.*);
+
+  // run settings
+  string test_name = "";
+  int seed = 1;
+  real period_ns = 1.176;
+  longint cycle_limit = 200000;
+  longint cycle = 0;
+  int errors = 0;
+  int engines = 0;
+
+  // random sources: one for stimulus, one for per-cycle behaviour
+  logic [63:0] stimulus_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] cycle_state = 64'hD1B5_4A32_D192_ED03;
+
+  function automatic logic [31:0] next_random(inout logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[63:32];
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(next_random(stimulus_state) % 32'(high - low + 1));
+  endfunction
+
+  function automatic real uniform();
+    logic [31:0] value;
+    value = next_random(stimulus_state);
+    return real'(value) / 4294967296.0;
+  endfunction
+
+  function automatic int roll(int low, int high);
+    return low + int'(next_random(cycle_state) % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit odds(int percent);
+    return roll(0, 99) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("[%0d] ERROR %s", cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  function automatic string response_name(logic [1:0] response);
+    return (response == OKAY) ? "OKAY" : ((response == SLVERR) ? "SLVERR" : $sformatf("%b", response));
+  endfunction
+
+  function automatic string describe_record(logic [95:0] record);
+    if (record[95:76] == VALUE_MISS)
+      return $sformatf("miss t=%0d", record[39:16]);
+    return $sformatf("hit t=%0d voxel (%0d, %0d, %0d) value %05h", record[39:16], record[51:40], record[63:52], record[75:64], record[95:76]);
+  endfunction
+
+  function automatic string describe_ray(logic [207:0] ray);
+    return $sformatf("tag %0d origin (%0d, %0d, %0d) inverse (%0d, %0d, %0d) t %0d..%0d",
+                     ray[15:0], origin_of(ray, 0), origin_of(ray, 1), origin_of(ray, 2),
+                     inverse_of(ray, 0), inverse_of(ray, 1), inverse_of(ray, 2), ray[183:160], ray[207:184]);
+  endfunction
+
+  // core clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // reset, phase and divided clock state
+  int core_reset_request = 0;
+  bit core_reset_on_tick = 1'b0;
+  int core_reset_length = 16;
+  int core_reset_edges = 0;
+  int core_release_edges = 0;
+  int core_resets = 0;
+  bit core_settled = 1'b0;
+  bit core_judging = 1'b0;
+  int axi_reset_request = 0;
+  int axi_reset_length = 8;
+  int axi_reset_edges = 0;
+  int axi_resets = 0;
+  bit axi_judging = 1'b0;
+  bit axi_hold = 1'b1;
+  logic [2:0] phase_samples = '0;
+  logic axi_edge = 1'b0;
+  logic clk_axi = 1'b0;
+  bit phase_natural = 1'b0;
+  int phase_drop_request = 0;
+  int phase_hold_request = 0;
+  int phase_hold = 0;
+
+  // root table registers as the tile should hold them
+  logic [31:0] root_registers [16][3];
+
+  // scoreboard
+  trace_t expected [logic [15:0]];
+  logic [207:0] sent_ray [logic [15:0]];
+  logic [15:0] next_tag = '0;
+  int rays_accepted = 0;
+  int records_taken = 0;
+  int rays_dropped = 0;
+  longint last_progress = 0;
+  longint rays_since_reset = 0;
+  longint records_since_reset = 0;
+  longint steps_since_reset = 0;
+  longint fetches_since_reset = 0;
+  int inflight_floor = 0;
+  bit race_active = 1'b0;
+  logic [15:0] race_tag = '0;
+  bit race_seen = 1'b0;
+  logic [95:0] race_record = '0;
+  longint race_counted_steps = 0;
+
+  // coverage of the traversal cases
+  int tally_hits = 0;
+  int tally_misses = 0;
+  int tally_entered = 0;
+  int tally_zero_direction = 0;
+  int tally_clipped = 0;
+  int tally_leaf_changes = 0;
+  int tally_skips_8 = 0;
+  int tally_skips_64 = 0;
+  int tally_skips_1024 = 0;
+  int tally_top_value = 0;
+
+  // ray port
+  logic [207:0] ray_queue [$];
+  int ray_gap_percent = 0;
+  int random_rays_pending = 0;
+  bit ray_taken = 1'b0;
+
+  // hit port
+  int hit_ready_percent = 100;
+  int hit_stall = 0;
+  bit hit_held = 1'b0;
+  logic [95:0] hit_held_data = '0;
+
+  // L1 model
+  typedef struct packed {
+    logic [39:0] address;
+    longint due;
+  } fetch_t;
+  fetch_t fetch_queue [$];
+  int fetch_credits = 0;
+  int credits_granted = 0;
+  longint last_credit_cycle = 0;
+  int first_credit_edges = -1;
+  int fetch_latency_min = 8;
+  int fetch_latency_max = 30;
+  int fetch_ready_percent = 100;
+  int fetch_stall = 0;
+  int response_percent = 100;
+  longint last_due = 0;
+  bit request_held = 1'b0;
+  logic [39:0] request_held_address = '0;
+  logic [39:0] last_request_address = '0;
+  longint last_request_cycle = -10;
+  int fetches_total = 0;
+  logic [35:0] watch_node = '0;
+  logic [35:0] watch_words = '0;
+  int watch_hits = 0;
+
+  // AXI4-Lite master, write side
+  bit write_busy = 1'b0;
+  bit write_aborted = 1'b0;
+  bit write_started = 1'b0;
+  longint write_post_cycle = 0;
+  longint write_start_cycle = 0;
+  longint write_accept_cycle = 0;
+  logic [11:0] write_address = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0] write_strobe = '0;
+  int aw_wait = 0;
+  int w_wait = 0;
+  bit aw_done = 1'b0;
+  bit w_done = 1'b0;
+  bit aw_fire = 1'b0;
+  bit w_fire = 1'b0;
+  logic [1:0] write_response = '0;
+  bit b_held = 1'b0;
+  logic [1:0] b_held_response = '0;
+  int bready_percent = 100;
+  bit axi_shuffle = 1'b0;
+  bit write_check = 1'b0;
+  logic [1:0] write_expected = '0;
+  string write_what = "";
+  int write_root_entry = -1;
+  int write_root_field = 0;
+
+  // AXI4-Lite master, read side
+  bit read_busy = 1'b0;
+  bit read_aborted = 1'b0;
+  bit read_started = 1'b0;
+  longint read_post_cycle = 0;
+  longint read_start_cycle = 0;
+  logic [11:0] read_address = '0;
+  int ar_wait = 0;
+  bit ar_done = 1'b0;
+  bit ar_fire = 1'b0;
+  logic [31:0] read_data = '0;
+  logic [1:0] read_response = '0;
+  bit r_held = 1'b0;
+  logic [33:0] r_held_value = '0;
+  int rready_percent = 100;
+  bit read_check = 1'b0;
+  logic [31:0] read_expected_data = '0;
+  logic [31:0] read_mask = '0;
+  logic [1:0] read_expected = '0;
+  string read_what = "";
+
+  // Every edge of clk: cycle count, phase samples and the master's clk_axi
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    axi_edge = phase_samples[1] && !phase_samples[2];
+    phase_samples = {phase_samples[1:0], clk_axi_phase};
+    clk_axi = axi_edge;
+    if (!rst_n)
+      core_reset_edges++;
+    else
+      core_release_edges++;
+    if (axi_edge && !s_axi_aresetn)
+      axi_reset_edges++;
+    if (cycle > cycle_limit || errors > 200) begin
+      if (errors > 200)
+        $display("[%0d] BENCH FAIL: stopped after %0d errors", cycle, errors);
+      else
+        $display("[%0d] BENCH FAIL: watchdog expired with %0d errors", cycle, errors);
+      $finish;
+    end
+  end
+
+  // Between edges: judge the outputs and drive every input; the AXI4-Lite master acts while its clk_axi is high
+  always @(negedge clk) begin
+    check_core_reset();
+    drive_core_reset();
+    drive_phase();
+    drive_rays();
+    take_records();
+    serve_fetches();
+    if (clk_axi) begin
+      check_axi_reset();
+      drive_axi_reset();
+      run_write_channel();
+      run_read_channel();
+    end
+    check_axi_stall();
+    if (expected.size() < inflight_floor)
+      inflight_floor = expected.size();
+  end
+
+  // Resets
+
+  function automatic void clear_root_view();
+    for (int i = 0; i < 16; i++) begin
+      root_registers[i] = '{32'd0, 32'd0, 32'd0};
+      root_valid[i] = 1'b0;
+      root_key[i] = '0;
+      root_node[i] = '0;
+    end
+  endfunction
+
+  function automatic void check_core_reset();
+    if (rst_n || core_reset_edges < CORE_SETTLE)
+      return;
+    if (!core_settled) begin
+      core_settled = 1'b1;
+      core_judging = 1'b1;
+      rays_dropped += expected.size();
+      expected.delete();
+      sent_ray.delete();
+    end
+    if (ray_ready)
+      fail("ray_ready is high during the core reset");
+    if (hit_valid)
+      fail("hit_valid is high during the core reset");
+    if (fetch_req_valid)
+      fail("fetch_req_valid is high during the core reset");
+    if (fetch_rsp_credit)
+      fail("fetch_rsp_credit is high during the core reset");
+  endfunction
+
+  function automatic void drive_core_reset();
+    if (rst_n) begin
+      if (core_reset_request > 0 && (!core_reset_on_tick || axi_edge)) begin
+        rst_n = 1'b0;
+        core_reset_length = core_reset_request;
+        core_reset_request = 0;
+        core_reset_on_tick = 1'b0;
+        core_reset_edges = 0;
+        core_settled = 1'b0;
+        core_resets++;
+        clear_root_view();
+      end
+    end else if (core_reset_edges >= core_reset_length) begin
+      rst_n = 1'b1;
+      core_release_edges = 0;
+      rays_since_reset = 0;
+      records_since_reset = 0;
+      steps_since_reset = 0;
+      fetches_since_reset = 0;
+      credits_granted = 0;
+      first_credit_edges = -1;
+      last_due = 0;
+    end
+  endfunction
+
+  function automatic void check_axi_reset();
+    if (s_axi_aresetn || axi_reset_edges < AXI_SETTLE)
+      return;
+    axi_judging = 1'b1;
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+      fail("an AXI4-Lite ready or valid is high during the AXI4-Lite reset");
+  endfunction
+
+  // The master waits one clk_axi edge after its reset ends before it raises a valid.
+  function automatic void drive_axi_reset();
+    axi_hold = !s_axi_aresetn;
+    if (s_axi_aresetn) begin
+      if (axi_reset_request > 0) begin
+        s_axi_aresetn = 1'b0;
+        axi_reset_length = axi_reset_request;
+        axi_reset_request = 0;
+        axi_reset_edges = 0;
+        axi_resets++;
+      end
+    end else if (axi_reset_edges >= axi_reset_length) begin
+      s_axi_aresetn = 1'b1;
+    end
+  endfunction
+
+  // The clock controller drives the phase high in alternate cycles; a dropped pulse keeps the alternation.
+  function automatic void drive_phase();
+    phase_natural = !phase_natural;
+    if (phase_hold > 0) begin
+      clk_axi_phase = 1'b1;
+      phase_hold--;
+    end else if (phase_natural && phase_drop_request > 0) begin
+      clk_axi_phase = 1'b0;
+      phase_drop_request--;
+    end else begin
+      clk_axi_phase = phase_natural;
+      if (phase_natural && phase_hold_request > 1) begin
+        phase_hold = phase_hold_request - 1;
+        phase_hold_request = 0;
+      end
+    end
+  endfunction
+
+  // Ray port
+
+  function automatic void tally(trace_t result);
+    if (result.hit)
+      tally_hits++;
+    else
+      tally_misses++;
+    if (result.entered)
+      tally_entered++;
+    if (result.zero_direction)
+      tally_zero_direction++;
+    if (!result.hit && result.steps == 0 && result.leaf_visits == 0 && result.skips_of_8 == 0 && result.skips_of_64 == 0 && result.skips_of_1024 == 0)
+      tally_clipped++;
+    if (result.leaf_visits > 1)
+      tally_leaf_changes++;
+    if (result.skips_of_8 > 0)
+      tally_skips_8++;
+    if (result.skips_of_64 > 0)
+      tally_skips_64++;
+    if (result.skips_of_1024 > 0)
+      tally_skips_1024++;
+    if (result.hit && result.record[95:76] == 20'hFFFFE)
+      tally_top_value++;
+  endfunction
+
+  function automatic void accept_ray(logic [207:0] ray);
+    logic [15:0] tag;
+    trace_t result;
+    tag = ray[15:0];
+    result = trace(ray);
+    if (expected.exists(tag))
+      fail($sformatf("bench reused tag %0d while it is in flight", tag));
+    expected[tag] = result;
+    sent_ray[tag] = ray;
+    last_progress = cycle;
+    if (race_active && tag == race_tag)
+      race_counted_steps = longint'(result.steps);
+    rays_accepted++;
+    if (rst_n) begin
+      rays_since_reset++;
+      steps_since_reset += longint'(result.steps);
+    end
+    tally(result);
+  endfunction
+
+  function automatic void drive_rays();
+    if (ray_taken)
+      ray_valid = 1'b0;
+    ray_taken = 1'b0;
+    if (!ray_valid && (ray_queue.size() > 0 || random_rays_pending > 0) && !odds(ray_gap_percent)) begin
+      if (ray_queue.size() > 0) begin
+        ray_data = ray_queue.pop_front();
+      end else begin
+        ray_data = random_ray();
+        random_rays_pending--;
+      end
+      ray_valid = 1'b1;
+    end
+    if (!ray_valid)
+      ray_data[47:16] = next_random(cycle_state);
+    if (ray_valid && ray_ready && core_judging) begin
+      ray_taken = 1'b1;
+      accept_ray(ray_data);
+    end
+  endfunction
+
+  // Hit port
+
+  function automatic logic ready_pattern(int percent, inout int stall);
+    if (stall > 0) begin
+      stall--;
+      return 1'b0;
+    end
+    if (percent < 100 && odds(2)) begin
+      stall = roll(4, 40);
+      return 1'b0;
+    end
+    return odds(percent);
+  endfunction
+
+  function automatic void check_record(logic [95:0] record);
+    logic [15:0] tag;
+    tag = record[15:0];
+    records_taken++;
+    last_progress = cycle;
+    if (rst_n)
+      records_since_reset++;
+    if (race_active && tag == race_tag && !race_seen) begin
+      race_seen = 1'b1;
+      race_record = record;
+      expected.delete(tag);
+      sent_ray.delete(tag);
+      return;
+    end
+    if (!expected.exists(tag)) begin
+      fail($sformatf("record for tag %0d, which has no ray in flight: %s", tag, describe_record(record)));
+      return;
+    end
+    if (record !== expected[tag].record)
+      fail($sformatf("tag %0d: expected %s, got %s; ray %s", tag, describe_record(expected[tag].record),
+                     describe_record(record), describe_ray(sent_ray[tag])));
+    expected.delete(tag);
+    sent_ray.delete(tag);
+  endfunction
+
+  function automatic void take_records();
+    if (core_judging && rst_n && hit_held && !(hit_valid && hit_data == hit_held_data))
+      fail("a hit record was dropped or changed before its transfer");
+    hit_ready = ready_pattern(hit_ready_percent, hit_stall);
+    hit_held = core_judging && rst_n && hit_valid && !hit_ready;
+    hit_held_data = hit_data;
+    if (core_judging && hit_valid && hit_ready)
+      check_record(hit_data);
+  endfunction
+
+  // L1 model
+
+  function automatic void take_request(logic [39:0] address);
+    fetch_t entry;
+    logic [35:0] node;
+    node = address[39:4];
+    if (address[3:0] != 4'd0)
+      fail($sformatf("fetch request at byte address %010h is not word aligned", address));
+    if (!memory.exists(node))
+      fail($sformatf("fetch request for word %09h, which holds no node word", node));
+    if (address == last_request_address && last_request_cycle == cycle - 1)
+      fail($sformatf("word %09h was requested in two consecutive cycles", node));
+    last_request_address = address;
+    last_request_cycle = cycle;
+    entry.address = address;
+    entry.due = cycle + longint'(roll(fetch_latency_min, fetch_latency_max));
+    if (entry.due <= last_due)
+      entry.due = last_due + 1;
+    last_due = entry.due;
+    fetch_queue.push_back(entry);
+    fetches_total++;
+    fetches_since_reset++;
+    if (node - watch_node < watch_words)
+      watch_hits++;
+  endfunction
+
+  function automatic void serve_fetches();
+    fetch_rsp_valid = 1'b0;
+    fetch_rsp_data = {4{next_random(cycle_state)}};
+
+    // drop credits and requests while the core is in reset
+    if (!rst_n) begin
+      fetch_queue.delete();
+      fetch_credits = 0;
+      request_held = 1'b0;
+      fetch_req_ready = odds(50);
+      return;
+    end
+    if (!core_judging) begin
+      fetch_req_ready = 1'b0;
+      return;
+    end
+
+    // count credits
+    if (fetch_rsp_credit) begin
+      credits_granted++;
+      if (first_credit_edges < 0) begin
+        first_credit_edges = core_release_edges;
+        if (first_credit_edges > CREDIT_START_LIMIT)
+          fail($sformatf("first fetch credit came %0d cycles after the core reset ended", first_credit_edges));
+      end else if (credits_granted <= FETCH_ENTRIES && last_credit_cycle != cycle - 1) begin
+        fail($sformatf("fetch credit %0d after the core reset did not follow the one before it", credits_granted));
+      end
+      last_credit_cycle = cycle;
+      fetch_credits++;
+      if (fetch_credits > FETCH_ENTRIES)
+        fail($sformatf("L1 holds %0d credits for %0d response buffer entries", fetch_credits, FETCH_ENTRIES));
+    end
+
+    // take requests
+    if (request_held && !(fetch_req_valid && fetch_req_addr == request_held_address))
+      fail("a fetch request was dropped or changed before its transfer");
+    fetch_req_ready = ready_pattern(fetch_ready_percent, fetch_stall);
+    request_held = fetch_req_valid && !fetch_req_ready;
+    request_held_address = fetch_req_addr;
+    if (fetch_req_valid && fetch_req_ready)
+      take_request(fetch_req_addr);
+
+    // answer in order, one word each cycle against a credit
+    if (fetch_queue.size() > 0 && fetch_queue[0].due <= cycle && fetch_credits > 0 && odds(response_percent)) begin
+      fetch_rsp_valid = 1'b1;
+      fetch_rsp_data = read_word(fetch_queue[0].address[39:4]);
+      fetch_credits--;
+      void'(fetch_queue.pop_front());
+    end
+  endfunction
+
+  // AXI4-Lite master
+
+  function automatic void run_write_channel();
+    if (axi_hold) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      aw_fire = 1'b0;
+      w_fire = 1'b0;
+      b_held = 1'b0;
+      if (write_busy && !s_axi_aresetn) begin
+        write_busy = 1'b0;
+        write_aborted = 1'b1;
+        finish_write();
+      end
+      return;
+    end
+
+    // retire the last edge's handshakes
+    if (aw_fire) begin
+      s_axi_awvalid = 1'b0;
+      aw_done = 1'b1;
+    end
+    if (w_fire) begin
+      s_axi_wvalid = 1'b0;
+      w_done = 1'b1;
+    end
+
+    // judge the response channel
+    if (axi_judging) begin
+      if (b_held && !(s_axi_bvalid && s_axi_bresp == b_held_response))
+        fail("a write response was dropped or changed before its transfer");
+      if (s_axi_bvalid && !(write_busy && aw_done && w_done))
+        fail($sformatf("write response %s with no write outstanding", response_name(s_axi_bresp)));
+    end
+
+    // present address and data, in either order
+    if (write_busy && !aw_done && !s_axi_awvalid) begin
+      if (aw_wait > 0) begin
+        aw_wait--;
+      end else begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = write_address;
+      end
+    end
+    if (write_busy && !w_done && !s_axi_wvalid) begin
+      if (w_wait > 0) begin
+        w_wait--;
+      end else begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = write_data;
+        s_axi_wstrb = write_strobe;
+      end
+    end
+    if (write_busy && !write_started && (s_axi_awvalid || s_axi_wvalid)) begin
+      write_started = 1'b1;
+      write_start_cycle = cycle;
+    end
+    if (!s_axi_awvalid)
+      s_axi_awaddr = 12'(next_random(cycle_state));
+    if (!s_axi_wvalid) begin
+      s_axi_wdata = next_random(cycle_state);
+      s_axi_wstrb = 4'(next_random(cycle_state));
+    end
+    aw_fire = s_axi_awvalid && s_axi_awready;
+    w_fire = s_axi_wvalid && s_axi_wready;
+    if (write_busy && (aw_fire || w_fire) && (aw_fire || aw_done) && (w_fire || w_done))
+      write_accept_cycle = cycle;
+
+    // take the response
+    s_axi_bready = odds(bready_percent);
+    b_held = s_axi_bvalid && !s_axi_bready;
+    b_held_response = s_axi_bresp;
+    if (s_axi_bvalid && s_axi_bready && write_busy && aw_done && w_done) begin
+      write_response = s_axi_bresp;
+      write_busy = 1'b0;
+      finish_write();
+    end
+  endfunction
+
+  function automatic void run_read_channel();
+    if (axi_hold) begin
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      ar_fire = 1'b0;
+      r_held = 1'b0;
+      if (read_busy && !s_axi_aresetn) begin
+        read_busy = 1'b0;
+        read_aborted = 1'b1;
+        finish_read();
+      end
+      return;
+    end
+
+    // retire the last edge's handshake
+    if (ar_fire) begin
+      s_axi_arvalid = 1'b0;
+      ar_done = 1'b1;
+    end
+
+    // judge the data channel
+    if (axi_judging) begin
+      if (r_held && !(s_axi_rvalid && {s_axi_rresp, s_axi_rdata} == r_held_value))
+        fail("read data was dropped or changed before its transfer");
+      if (s_axi_rvalid && !(read_busy && ar_done))
+        fail($sformatf("read data %08h %s with no read outstanding", s_axi_rdata, response_name(s_axi_rresp)));
+    end
+
+    // present the address
+    if (read_busy && !ar_done && !s_axi_arvalid) begin
+      if (ar_wait > 0) begin
+        ar_wait--;
+      end else begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = read_address;
+      end
+    end
+    if (read_busy && !read_started && s_axi_arvalid) begin
+      read_started = 1'b1;
+      read_start_cycle = cycle;
+    end
+    if (!s_axi_arvalid)
+      s_axi_araddr = 12'(next_random(cycle_state));
+    ar_fire = s_axi_arvalid && s_axi_arready;
+
+    // take the data
+    s_axi_rready = odds(rready_percent);
+    r_held = s_axi_rvalid && !s_axi_rready;
+    r_held_value = {s_axi_rresp, s_axi_rdata};
+    if (s_axi_rvalid && s_axi_rready && read_busy && ar_done) begin
+      read_data = s_axi_rdata;
+      read_response = s_axi_rresp;
+      read_busy = 1'b0;
+      finish_read();
+    end
+  endfunction
+
+  // outcome of a write, judged once here for every caller
+  function automatic void finish_write();
+    if (!write_aborted && write_response == OKAY && write_root_entry >= 0)
+      apply_root_write(write_root_entry, write_root_field, write_data);
+    if (!write_check)
+      return;
+    if (write_aborted)
+      fail($sformatf("%s: write to %03h got no response", write_what, write_address));
+    else if (write_response !== write_expected)
+      fail($sformatf("%s: write of %08h to %03h returned %s, expected %s", write_what, write_data, write_address,
+                     response_name(write_response), response_name(write_expected)));
+  endfunction
+
+  function automatic void finish_read();
+    if (!read_check)
+      return;
+    if (read_aborted)
+      fail($sformatf("%s: read of %03h got no data", read_what, read_address));
+    else if (read_response !== read_expected || ((read_data ^ read_expected_data) & read_mask) != 0)
+      fail($sformatf("%s: read of %03h gave %08h %s, expected %08h %s (mask %08h)", read_what, read_address, read_data,
+                     response_name(read_response), read_expected_data, response_name(read_expected), read_mask));
+  endfunction
+
+  // give up on an access that makes no progress, so that a stuck port fails at once
+  function automatic void check_axi_stall();
+    if (write_busy && cycle - write_post_cycle > AXI_STALL_LIMIT) begin
+      fail($sformatf("write of %08h to %03h stuck for %0d cycles", write_data, write_address, AXI_STALL_LIMIT));
+      write_aborted = 1'b1;
+      write_busy = 1'b0;
+    end
+    if (read_busy && cycle - read_post_cycle > AXI_STALL_LIMIT) begin
+      fail($sformatf("read of %03h stuck for %0d cycles", read_address, AXI_STALL_LIMIT));
+      read_aborted = 1'b1;
+      read_busy = 1'b0;
+    end
+  endfunction
+
+  task automatic post_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input bit check,
+                            input logic [1:0] expected_response, input string what, input int root_entry);
+    wait (!write_busy);
+    @(posedge clk);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_check = check;
+    write_expected = expected_response;
+    write_what = what;
+    write_root_entry = root_entry;
+    write_root_field = int'(address[3:2]);
+    aw_wait = axi_shuffle ? pick(0, 3) : 0;
+    w_wait = axi_shuffle ? pick(0, 3) : 0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    write_started = 1'b0;
+    write_aborted = 1'b0;
+    write_post_cycle = cycle;
+    write_busy = 1'b1;
+    wait (!write_busy);
+  endtask
+
+  task automatic post_read(input logic [11:0] address, input bit check, input logic [31:0] expected_data, input logic [31:0] mask,
+                           input logic [1:0] expected_response, input string what);
+    wait (!read_busy);
+    @(posedge clk);
+    read_address = address;
+    read_check = check;
+    read_expected_data = expected_data;
+    read_mask = mask;
+    read_expected = expected_response;
+    read_what = what;
+    ar_wait = axi_shuffle ? pick(0, 3) : 0;
+    ar_done = 1'b0;
+    read_started = 1'b0;
+    read_aborted = 1'b0;
+    read_post_cycle = cycle;
+    read_busy = 1'b1;
+    wait (!read_busy);
+  endtask
+
+  // unchecked accesses, for the cases that a reset may cut
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit completed);
+    post_write(address, data, strobe, 1'b0, OKAY, "", -1);
+    response = write_response;
+    completed = !write_aborted;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit completed);
+    post_read(address, 1'b0, '0, '0, OKAY, "");
+    data = read_data;
+    response = read_response;
+    completed = !read_aborted;
+  endtask
+
+  // Register access
+
+  function automatic logic [11:0] root_address(int entry, int field);
+    return REG_ROOT + 12'(16 * entry + 4 * field);
+  endfunction
+
+  function automatic void apply_root_write(int entry, int field, logic [31:0] value);
+    root_registers[entry][field] = value;
+    root_valid[entry] = root_registers[entry][ROOT_KEY][31];
+    root_key[entry] = root_registers[entry][ROOT_KEY][5:0];
+    root_node[entry] = {root_registers[entry][ROOT_HIGH][3:0], root_registers[entry][ROOT_LOW]};
+  endfunction
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected_response,
+                              input string what);
+    post_write(address, data, 4'hF, 1'b1, expected_response, what, -1);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected_data, input logic [31:0] mask,
+                             input logic [1:0] expected_response, input string what);
+    post_read(address, 1'b1, expected_data, mask, expected_response, what);
+  endtask
+
+  task automatic read_okay(input logic [11:0] address, output logic [31:0] data, input string what);
+    post_read(address, 1'b1, '0, '0, OKAY, what);
+    data = read_data;
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output logic [47:0] value);
+    logic [31:0] low;
+    read_okay(address, low, "counter low word");
+    read_expect(address + 12'd4, 32'd0, 32'hFFFF_0000, OKAY, "counter high word");
+    value = {read_data[15:0], low};
+  endtask
+
+  task automatic snapshot();
+    write_expect(REG_CONTROL, SNAPSHOT, OKAY, "snapshot");
+  endtask
+
+  // a write to the root table, which the view follows when the tile accepts it
+  task automatic write_root(input int entry, input int field, input logic [31:0] value, input logic [1:0] expected_response,
+                            input string what);
+    post_write(root_address(entry, field), value, 4'hF, 1'b1, expected_response, what, entry);
+  endtask
+
+  task automatic program_entry(input int entry, input bit valid, input logic [5:0] key, input logic [35:0] node);
+    write_root(entry, ROOT_LOW, node[31:0], OKAY, "root table");
+    write_root(entry, ROOT_HIGH, {28'd0, node[35:32]}, OKAY, "root table");
+    write_root(entry, ROOT_KEY, {valid, 25'd0, key}, OKAY, "root table");
+  endtask
+
+  task automatic do_check_root_table(input string what);
+    for (int i = 0; i < 16; i++)
+      for (int f = 0; f < 3; f++)
+        read_expect(root_address(i, f), root_registers[i][f], ROOT_FIELDS[f], OKAY, what);
+  endtask
+
+  // Waiting
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic core_reset(input int length);
+    @(posedge clk);
+    core_reset_request = length;
+    wait (!rst_n);
+    wait (rst_n);
+  endtask
+
+  task automatic axi_reset(input int length);
+    @(posedge clk);
+    axi_reset_request = length;
+    wait (!s_axi_aresetn);
+    wait (s_axi_aresetn);
+  endtask
+
+  task automatic both_resets(input int core_length, input int axi_length);
+    @(posedge clk);
+    core_reset_on_tick = 1'b1;
+    core_reset_request = core_length;
+    axi_reset_request = axi_length;
+    wait (!rst_n && !s_axi_aresetn);
+    wait (rst_n && s_axi_aresetn);
+  endtask
+
+  task automatic do_drain(input string what);
+    int shown;
+    last_progress = cycle;
+    while ((ray_queue.size() > 0 || random_rays_pending > 0 || ray_valid || expected.size() > 0 || (race_active && !race_seen)) &&
+           cycle - last_progress < RAY_STALL_LIMIT)
+      @(posedge clk);
+    if (ray_queue.size() > 0 || random_rays_pending > 0 || ray_valid || expected.size() > 0) begin
+      fail($sformatf("%s: %0d records missing and %0d rays unsent, no progress in %0d cycles", what, expected.size(),
+                     ray_queue.size() + random_rays_pending, RAY_STALL_LIMIT));
+      shown = 0;
+      foreach (expected[tag]) begin
+        if (shown < 4)
+          note($sformatf("  waiting for %s, expected %s", describe_ray(sent_ray[tag]), describe_record(expected[tag].record)));
+        shown++;
+      end
+      expected.delete();
+      sent_ray.delete();
+      cancel_rays();
+    end
+  endtask
+
+  task automatic do_wait_idle(input string what);
+    logic [31:0] status;
+    longint start;
+    do_drain(what);
+    start = cycle;
+    while (fetch_queue.size() > 0 && cycle - start < 5000)
+      @(posedge clk);
+    wait_cycles(8);
+    for (int poll = 0; poll < 20; poll++) begin
+      read_okay(REG_STATUS, status, "status");
+      if (status[0])
+        return;
+    end
+    fail($sformatf("%s: STATUS.IDLE stays 0 with no ray in the tile (STATUS %08h)", what, status));
+  endtask
+
+  // Memory image and scenes
+
+  logic [35:0] next_node = '0;
+  logic [19:0] next_value = '0;
+  logic [35:0] leaf_corners [$];
+  logic [35:0] leaf_nodes [$];
+  bit collect_targets = 1'b1;
+  logic [35:0] special_corner = '1;
+
+  function automatic logic [35:0] allocate(int words);
+    logic [35:0] address;
+    address = next_node;
+    next_node = next_node + 36'(words);
+    return address;
+  endfunction
+
+  function automatic logic [511:0] random_mask(int permille);
+    logic [511:0] mask;
+    mask = '0;
+    for (int m = 0; m < 512; m++)
+      mask[m] = pick(0, 999) < permille;
+    return mask;
+  endfunction
+
+  // write a node; the reserved bits carry junk that the tile must ignore
+  function automatic void write_node(logic [35:0] address, int words, logic [4095:0] children, logic [35:0] child_base);
+    int count;
+    count = 0;
+    for (int w = 0; w < words; w++) begin
+      memory[address + 36'(w)] = {16'(next_random(stimulus_state)), child_base, 12'(count), children[64 * w +: 64]};
+      count += $countones(children[64 * w +: 64]);
+    end
+  endfunction
+
+  function automatic void write_leaf(logic [35:0] address, logic [19:0] value_base, logic [511:0] mask);
+    logic [127:0] junk;
+    for (int w = 0; w < 4; w++)
+      junk[32 * w +: 32] = next_random(stimulus_state);
+    memory[address] = {junk[127:20], value_base};
+    for (int w = 0; w < 4; w++)
+      memory[address + 36'(1 + w)] = mask[128 * w +: 128];
+  endfunction
+
+  function automatic int voxel_density();
+    int choice;
+    choice = pick(0, 9);
+    if (choice == 0)
+      return 0;
+    if (choice < 4)
+      return 10;
+    if (choice < 7)
+      return 40;
+    if (choice < 9)
+      return 120;
+    return 400;
+  endfunction
+
+  // lower node at corner {z, y, x} over the given leaf cells; density below 0 picks one for each leaf
+  function automatic void build_lower(logic [35:0] address, logic [511:0] leaf_cells, logic [35:0] corner, int density,
+                                      logic [35:0] leaf_block);
+    logic [35:0] leaf_corner;
+    logic [511:0] mask;
+    int n;
+    write_node(address, 8, {3584'd0, leaf_cells}, leaf_block);
+    n = 0;
+    for (int l = 0; l < 512; l++) begin
+      if (leaf_cells[l]) begin
+        leaf_corner = {corner[35:24] + 12'(8 * (l / 64)), corner[23:12] + 12'(8 * ((l / 8) % 8)), corner[11:0] + 12'(8 * (l % 8))};
+        if (leaf_corner == special_corner) begin
+          write_leaf(leaf_block + 36'(5 * n), 20'hFFFF0, 512'h7FFF);
+        end else begin
+          mask = random_mask((density < 0) ? voxel_density() : density);
+          write_leaf(leaf_block + 36'(5 * n), next_value, mask);
+          next_value = next_value + 20'($countones(mask));
+        end
+        if (collect_targets) begin
+          leaf_corners.push_back(leaf_corner);
+          leaf_nodes.push_back(leaf_block + 36'(5 * n));
+        end
+        n++;
+      end
+    end
+  endfunction
+
+  function automatic logic [35:0] region_corner(logic [5:0] key);
+    return {12'(1024 * key[5:4]), 12'(1024 * key[3:2]), 12'(1024 * key[1:0])};
+  endfunction
+
+  // upper node over the given lower cells, each lower node over random leaf cells
+  function automatic void build_upper(logic [35:0] upper, logic [5:0] key, logic [4095:0] lower_cells, int leaf_percent,
+                                      logic [35:0] straddle_block);
+    logic [35:0] lower_block;
+    logic [35:0] corner;
+    logic [35:0] region;
+    logic [511:0] leaf_cells;
+    int n;
+    int count;
+    region = region_corner(key);
+    lower_block = allocate(8 * $countones(lower_cells));
+    write_node(upper, 64, lower_cells, lower_block);
+    n = 0;
+    for (int c = 0; c < 4096; c++) begin
+      if (lower_cells[c]) begin
+        corner = {region[35:24] + 12'(64 * (c / 256)), region[23:12] + 12'(64 * ((c / 16) % 16)), region[11:0] + 12'(64 * (c % 16))};
+        for (int l = 0; l < 512; l++)
+          leaf_cells[l] = pick(0, 99) < leaf_percent;
+        if (special_corner[35:30] == corner[35:30] && special_corner[23:18] == corner[23:18] && special_corner[11:6] == corner[11:6])
+          leaf_cells[{special_corner[29:27], special_corner[17:15], special_corner[5:3]}] = 1'b1;
+        leaf_cells[pick(0, 511)] = 1'b1;
+        count = $countones(leaf_cells);
+        build_lower(lower_block + 36'(8 * n), leaf_cells, corner, -1,
+                    (n == 0 && straddle_block != 0) ? straddle_block : allocate(5 * count));
+        n++;
+      end
+    end
+  endfunction
+
+  function automatic logic [4095:0] random_cells(int count);
+    logic [4095:0] cells;
+    cells = '0;
+    for (int i = 0; i < count; i++)
+      cells[pick(0, 4095)] = 1'b1;
+    return cells;
+  endfunction
+
+  // scene nodes
+  logic [35:0] upper_main = '0;
+  logic [35:0] upper_other = '0;
+  logic [35:0] upper_wrapped = '0;
+  logic [35:0] upper_shadowed = '0;
+  logic [35:0] upper_far = '0;
+  logic [35:0] upper_empty = '0;
+  logic [35:0] upper_invalid = '0;
+  logic [35:0] upper_new = '0;
+
+  // root table that a scene wants
+  logic scene_valid [16];
+  logic [5:0] scene_key [16];
+  logic [35:0] scene_node [16];
+
+  function automatic void set_scene_entry(int entry, logic valid, logic [5:0] key, logic [35:0] node);
+    scene_valid[entry] = valid;
+    scene_key[entry] = key;
+    scene_node[entry] = node;
+  endfunction
+
+  // Traversal scene: regions with data, a wrapped upper node, a shadowed duplicate key, an invalid entry and an empty upper node
+  function automatic void build_traversal_scene(bit wrap_upper, int cells_per_region);
+    logic [4095:0] cells;
+    clear_volume();
+    leaf_corners.delete();
+    leaf_nodes.delete();
+    next_node = 36'h0_0004_0000;
+    next_value = '0;
+    special_corner = {12'd0, 12'd16, 12'd40};
+
+    // region 0 holds the leaf whose last value index is 0xFFFFE
+    upper_main = allocate(64);
+    cells = random_cells(cells_per_region);
+    cells[0] = 1'b1;
+    build_upper(upper_main, 6'd0, cells, 8, '0);
+
+    // region 1 sits in an upper node whose words wrap at 2^36
+    upper_wrapped = wrap_upper ? 36'hF_FFFF_FFE0 : allocate(64);
+    build_upper(upper_wrapped, 6'd1, random_cells(cells_per_region), 8, '0);
+
+    // region 20 twice: the lower entry wins
+    upper_other = allocate(64);
+    build_upper(upper_other, 6'd20, random_cells(cells_per_region), 6, '0);
+    // Rays aim only at leaves that the table can reach.
+    collect_targets = 1'b0;
+    upper_shadowed = allocate(64);
+    build_upper(upper_shadowed, 6'd20, random_cells(cells_per_region * 2), 30, '0);
+
+    // region 21 behind an invalid entry
+    upper_invalid = allocate(64);
+    build_upper(upper_invalid, 6'd21, random_cells(cells_per_region), 8, '0);
+    collect_targets = 1'b1;
+
+    // region 63, the far corner
+    upper_far = allocate(64);
+    build_upper(upper_far, 6'd63, random_cells(cells_per_region), 8, '0);
+
+    // region 2 has an upper node with no children
+    upper_empty = allocate(64);
+    write_node(upper_empty, 64, '0, allocate(0));
+
+    // root table: a shadowed duplicate at entry 9, invalid entries and junk
+    for (int i = 0; i < 16; i++) begin
+      scene_valid[i] = 1'b0;
+      scene_key[i] = 6'(pick(0, 63));
+      scene_node[i] = 36'(next_random(stimulus_state));
+    end
+    set_scene_entry(0, 1'b1, 6'd0, upper_main);
+    set_scene_entry(1, 1'b1, 6'd1, upper_wrapped);
+    set_scene_entry(2, 1'b1, 6'd20, upper_other);
+    set_scene_entry(3, 1'b0, 6'd63, upper_shadowed);
+    set_scene_entry(4, 1'b0, 6'd21, upper_invalid);
+    set_scene_entry(5, 1'b1, 6'd63, upper_far);
+    set_scene_entry(7, 1'b1, 6'd2, upper_empty);
+    set_scene_entry(9, 1'b1, 6'd20, upper_shadowed);
+  endfunction
+
+  task automatic do_program_traversal_table();
+    for (int i = 0; i < 16; i++)
+      program_entry(i, scene_valid[i], scene_key[i], scene_node[i]);
+  endtask
+
+  // Workload scene: one lower node with a 4 x 4 x 4 block of leaves, so every slice's caches hold it
+  function automatic void build_workload_scene();
+    logic [4095:0] cells;
+    logic [511:0] leaf_cells;
+    logic [35:0] lower;
+    clear_volume();
+    leaf_corners.delete();
+    leaf_nodes.delete();
+    next_node = 36'h3_0000_0000;
+    next_value = '0;
+    special_corner = '1;
+    upper_main = allocate(64);
+    lower = allocate(8);
+    cells = '0;
+    cells[12'h111] = 1'b1;
+    write_node(upper_main, 64, cells, lower);
+    leaf_cells = '0;
+    for (int l = 0; l < 512; l++)
+      if (l % 8 < 4 && (l / 8) % 8 < 4 && l / 64 < 4)
+        leaf_cells[l] = 1'b1;
+    build_lower(lower, leaf_cells, {12'd64, 12'd64, 12'd64}, 6, allocate(5 * 64));
+  endfunction
+
+  // Rays
+
+  function automatic logic [207:0] make_ray(longint ox, longint oy, longint oz, longint ix, longint iy, longint iz,
+                                            longint t_minimum, longint t_maximum);
+    logic [207:0] ray;
+    ray[15:0] = next_tag;
+    next_tag = next_tag + 16'd1;
+    ray[39:16] = ox[23:0];
+    ray[63:40] = oy[23:0];
+    ray[87:64] = oz[23:0];
+    ray[111:88] = ix[23:0];
+    ray[135:112] = iy[23:0];
+    ray[159:136] = iz[23:0];
+    ray[183:160] = t_minimum[23:0];
+    ray[207:184] = t_maximum[23:0];
+    return ray;
+  endfunction
+
+  function automatic longint round_real(real value);
+    return longint'($floor(value + 0.5));
+  endfunction
+
+  function automatic longint fixed_origin(real value);
+    return clamp(round_real(value * 1024.0), -64'sd8388608, 64'sd8388607);
+  endfunction
+
+  function automatic longint fixed_inverse(real direction_component);
+    longint raw;
+    if (direction_component == 0.0)
+      return 0;
+    raw = clamp(round_real(4096.0 / direction_component), -64'sd8388608, 64'sd8388607);
+    if (raw == 0)
+      raw = (direction_component > 0.0) ? 1 : -1;
+    return raw;
+  endfunction
+
+  function automatic longint fixed_time(real value);
+    return clamp(round_real(value * 1024.0), 0, T_INF);
+  endfunction
+
+  // ray that passes point p along d, starting `back` units of t before it
+  function automatic logic [207:0] ray_through(real px, real py, real pz, real dx, real dy, real dz, real back,
+                                               real t_minimum, real t_maximum);
+    return make_ray(fixed_origin(px - dx * back), fixed_origin(py - dy * back), fixed_origin(pz - dz * back),
+                    fixed_inverse(dx), fixed_inverse(dy), fixed_inverse(dz), fixed_time(t_minimum),
+                    (t_maximum < 0.0) ? T_INF : fixed_time(t_maximum));
+  endfunction
+
+  function automatic real direction_component();
+    real magnitude;
+    magnitude = (pick(0, 9) == 0) ? 0.003 + 0.05 * uniform() : 0.1 + 0.9 * uniform();
+    return (pick(0, 1) == 0) ? magnitude : -magnitude;
+  endfunction
+
+  // a point inside a random leaf, mostly inside one of its active voxels
+  function automatic void random_target(output real px, output real py, output real pz);
+    logic [35:0] corner;
+    logic [511:0] mask;
+    int leaf;
+    int m;
+    leaf = pick(0, leaf_corners.size() - 1);
+    corner = leaf_corners[leaf];
+    mask = {read_word(leaf_nodes[leaf] + 36'd4), read_word(leaf_nodes[leaf] + 36'd3), read_word(leaf_nodes[leaf] + 36'd2),
+            read_word(leaf_nodes[leaf] + 36'd1)};
+    m = pick(0, 511);
+    for (int i = 0; i < 16 && !mask[m]; i++)
+      m = pick(0, 511);
+    px = real'(corner[11:0]) + real'(m % 8) + uniform();
+    py = real'(corner[23:12]) + real'((m / 8) % 8) + uniform();
+    pz = real'(corner[35:24]) + real'(m / 64) + uniform();
+  endfunction
+
+  function automatic logic [207:0] random_ray();
+    real px;
+    real py;
+    real pz;
+    real back;
+    real t_minimum;
+    real t_maximum;
+    random_target(px, py, pz);
+    back = (pick(0, 3) == 0) ? 2.0 + 30.0 * uniform() : 50.0 + 2000.0 * uniform();
+    t_minimum = (pick(0, 7) == 0) ? back * uniform() : 0.0;
+    t_maximum = (pick(0, 5) == 0) ? back * (0.5 + uniform()) : -1.0;
+    return ray_through(px, py, pz, direction_component(), direction_component(), direction_component(), back,
+                       t_minimum, t_maximum);
+  endfunction
+
+  function automatic void queue_random_rays(int count);
+    random_rays_pending += count;
+  endfunction
+
+  function automatic void cancel_rays();
+    ray_queue.delete();
+    random_rays_pending = 0;
+  endfunction
+
+  // rays from outside each face and each corner, along axes, with extreme fields, and the 0xFFFFE hit
+  function automatic void queue_directed_rays();
+    real d [3];
+    real o [3];
+    real p [3];
+    logic [207:0] ray;
+    trace_t result;
+
+    // the hit at value index 0xFFFFE
+    ray = make_ray(fixed_origin(46.5), fixed_origin(17.5), fixed_origin(-3.0), 0, 0, 4096, 0, T_INF);
+    result = trace(ray);
+    if (!result.hit || result.record[95:76] != 20'hFFFFE)
+      fail($sformatf("scene does not give the 0xFFFFE hit: %s", describe_record(result.record)));
+    ray_queue.push_back(ray);
+
+    // from outside each face
+    for (int a = 0; a < 3; a++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int i = 0; i < 4; i++) begin
+          random_target(p[0], p[1], p[2]);
+          for (int b = 0; b < 3; b++)
+            d[b] = 0.3 * direction_component();
+          d[a] = (side == 0) ? 0.4 + 0.6 * uniform() : -(0.4 + 0.6 * uniform());
+          o[a] = (side == 0) ? -1.0 - 300.0 * uniform() : 4097.0 + 300.0 * uniform();
+          ray_queue.push_back(ray_through(p[0], p[1], p[2], d[0], d[1], d[2], (p[a] - o[a]) / d[a], 0.0, -1.0));
+        end
+      end
+    end
+
+    // from beyond each corner
+    for (int octant = 0; octant < 8; octant++) begin
+      for (int i = 0; i < 3; i++) begin
+        random_target(p[0], p[1], p[2]);
+        for (int b = 0; b < 3; b++) begin
+          o[b] = (octant[b] == 0) ? -1.0 - 200.0 * uniform() : 4097.0 + 200.0 * uniform();
+          d[b] = (p[b] - o[b]) / 4096.0;
+        end
+        ray_queue.push_back(ray_through(p[0], p[1], p[2], d[0], d[1], d[2], 4096.0, 0.0, -1.0));
+      end
+    end
+
+    // along one axis, with zero in the others
+    for (int a = 0; a < 3; a++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int i = 0; i < 3; i++) begin
+          random_target(p[0], p[1], p[2]);
+          d = '{0.0, 0.0, 0.0};
+          d[a] = (side == 0) ? 1.0 : -1.0;
+          ray_queue.push_back(ray_through(p[0], p[1], p[2], d[0], d[1], d[2], 20.0 + 400.0 * uniform(), 0.0, -1.0));
+        end
+      end
+    end
+
+    // one zero component, origin inside and outside on that axis
+    for (int a = 0; a < 3; a++) begin
+      for (int i = 0; i < 3; i++) begin
+        random_target(p[0], p[1], p[2]);
+        for (int b = 0; b < 3; b++)
+          d[b] = direction_component();
+        d[a] = 0.0;
+        ray_queue.push_back(ray_through(p[0], p[1], p[2], d[0], d[1], d[2], 100.0 * uniform(), 0.0, -1.0));
+      end
+      ray = make_ray(fixed_origin(100.5), fixed_origin(100.5), fixed_origin(100.5), 4096, 4096, 4096, 0, T_INF);
+      ray[16 + 24 * a +: 24] = 24'hFFFFFF;
+      ray[88 + 24 * a +: 24] = 24'd0;
+      ray_queue.push_back(ray);
+      ray = make_ray(fixed_origin(40.5), fixed_origin(16.5), fixed_origin(0.5), 4096, 4096, 4096, 0, T_INF);
+      ray[16 + 24 * a +: 24] = 24'd4194304;
+      ray[88 + 24 * a +: 24] = 24'd0;
+      ray_queue.push_back(ray);
+      ray = make_ray(fixed_origin(40.5), fixed_origin(16.5), fixed_origin(0.5), -4096, -4096, -4096, 0, T_INF);
+      ray[16 + 24 * a +: 24] = 24'd4194303;
+      ray[88 + 24 * a +: 24] = 24'd0;
+      ray_queue.push_back(ray);
+      ray = make_ray(fixed_origin(40.5), fixed_origin(16.5), fixed_origin(0.5), 4096, 4096, 4096, 0, T_INF);
+      ray[16 + 24 * a +: 24] = 24'd0;
+      ray[88 + 24 * a +: 24] = 24'd0;
+      ray_queue.push_back(ray);
+    end
+
+    // smallest and largest reciprocals, extreme origins, and clipped t ranges
+    ray_queue.push_back(make_ray(fixed_origin(41.5), fixed_origin(16.5), fixed_origin(0.5), 1, 3, 2, 0, T_INF));
+    ray_queue.push_back(make_ray(fixed_origin(47.5), fixed_origin(23.5), fixed_origin(7.5), -1, -2, -3, 0, T_INF));
+    ray_queue.push_back(make_ray(fixed_origin(41.5), fixed_origin(16.5), fixed_origin(0.5), 64'sd8388607, 64'sd8388607, 7, 0, T_INF));
+    ray_queue.push_back(make_ray(fixed_origin(47.5), fixed_origin(23.5), fixed_origin(7.5), -64'sd8388608, -5000, -64'sd8388608, 0, T_INF));
+    ray_queue.push_back(make_ray(-64'sd8388608, -64'sd8388608, -64'sd8388608, 4096, 4096, 4096, 0, T_INF));
+    ray_queue.push_back(make_ray(64'sd8388607, 64'sd8388607, 64'sd8388607, -4096, -4096, -4096, 0, T_INF));
+    ray_queue.push_back(make_ray(-64'sd8388608, fixed_origin(16.5), fixed_origin(0.5), 300, 0, 0, 0, T_INF));
+    ray_queue.push_back(make_ray(fixed_origin(-3.0), fixed_origin(20.5), fixed_origin(2.5), 4096, 0, 0, 0, 2000));
+    ray_queue.push_back(make_ray(fixed_origin(-3.0), fixed_origin(20.5), fixed_origin(2.5), 4096, 0, 0, 5000000, T_INF));
+    ray_queue.push_back(make_ray(fixed_origin(-3.0), fixed_origin(20.5), fixed_origin(2.5), 4096, 0, 0, 50000, 50000));
+
+    // through empty regions into data
+    for (int i = 0; i < 6; i++) begin
+      random_target(p[0], p[1], p[2]);
+      o[0] = ((i % 2 == 1) ? 2048.0 : 3000.0) + 1000.0 * uniform();
+      o[1] = ((i % 2 == 1) ? 1000.0 : 100.0) * uniform();
+      o[2] = ((i % 2 == 1) ? 1000.0 : 100.0) * uniform();
+      for (int b = 0; b < 3; b++)
+        d[b] = (p[b] - o[b]) / 4096.0;
+      ray_queue.push_back(ray_through(p[0], p[1], p[2], d[0], d[1], d[2], 4096.0, 0.0, -1.0));
+    end
+  endfunction
+
+  task automatic check_coverage();
+    note($sformatf("cases: %0d hits, %0d misses, %0d entered from outside, %0d with a zero direction, %0d clipped away",
+                   tally_hits, tally_misses, tally_entered, tally_zero_direction, tally_clipped));
+    note($sformatf("cases: %0d changed leaf, skipped cells of 8: %0d, of 64: %0d, of 1024: %0d, value 0xFFFFE: %0d",
+                   tally_leaf_changes, tally_skips_8, tally_skips_64, tally_skips_1024, tally_top_value));
+    if (tally_hits == 0 || tally_misses == 0 || tally_entered == 0 || tally_zero_direction == 0 || tally_clipped == 0 ||
+        tally_leaf_changes == 0 || tally_skips_8 == 0 || tally_skips_64 == 0 || tally_skips_1024 == 0 || tally_top_value == 0)
+      fail("the rays missed a traversal case");
+  endtask
+
+  // Counters against the bench's own counts, read when idle
+  task automatic do_check_counters(input string what);
+    logic [47:0] rays;
+    logic [47:0] records;
+    logic [47:0] steps;
+    logic [47:0] fetches;
+    snapshot();
+    read_counter(REG_RAYS, rays);
+    read_counter(REG_RECORDS, records);
+    read_counter(REG_STEPS, steps);
+    read_counter(REG_FETCHES, fetches);
+    note($sformatf("%s: RAYS %0d, RECORDS %0d, STEPS %0d, FETCHES %0d", what, rays, records, steps, fetches));
+    if (rays != 48'(rays_since_reset))
+      fail($sformatf("%s: RAYS %0d, bench accepted %0d", what, rays, rays_since_reset));
+    if (records != 48'(records_since_reset))
+      fail($sformatf("%s: RECORDS %0d, bench took %0d", what, records, records_since_reset));
+    if (steps != 48'(steps_since_reset))
+      fail($sformatf("%s: STEPS %0d, reference model %0d", what, steps, steps_since_reset));
+    if (fetches != 48'(fetches_since_reset))
+      fail($sformatf("%s: FETCHES %0d, L1 took %0d", what, fetches, fetches_since_reset));
+  endtask
+
+  // Hand-worked cases of the reference model
+
+  function automatic logic [95:0] hit_record(logic [15:0] tag, longint t, longint x, longint y, longint z, logic [19:0] value);
+    return {value, z[11:0], y[11:0], x[11:0], t[23:0], tag};
+  endfunction
+
+  function automatic int hand_case(string what, logic [207:0] ray, logic [95:0] record, int steps, int skips_8, int skips_64,
+                                   int skips_1024);
+    trace_t result;
+    result = trace(ray);
+    if (result.record !== record || result.steps != 32'(steps) || result.skips_of_8 != 16'(skips_8) ||
+        result.skips_of_64 != 16'(skips_64) || result.skips_of_1024 != 16'(skips_1024)) begin
+      fail($sformatf("reference model, %s: %s after %0d steps and skips %0d/%0d/%0d, expected %s after %0d and %0d/%0d/%0d",
+                     what, describe_record(result.record), result.steps, result.skips_of_8, result.skips_of_64,
+                     result.skips_of_1024, describe_record(record), steps, skips_8, skips_64, skips_1024));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic check_reference_model();
+    logic [511:0] mask;
+    logic [207:0] ray;
+    int passed;
+
+    // one upper node, one lower node and one leaf at the origin
+    clear_volume();
+    memory[36'h100] = {16'd0, 36'h200, 12'd0, 64'd1};
+    for (int w = 1; w < 64; w++)
+      memory[36'h100 + 36'(w)] = {16'd0, 36'h200, 12'd1, 64'd0};
+    memory[36'h200] = {16'd0, 36'h300, 12'd0, 64'd1};
+    for (int w = 1; w < 8; w++)
+      memory[36'h200 + 36'(w)] = {16'd0, 36'h300, 12'd1, 64'd0};
+    mask = '0;
+    mask[3] = 1'b1;
+    mask[8] = 1'b1;
+    mask[9] = 1'b1;
+    mask[64] = 1'b1;
+    mask[200] = 1'b1;
+    memory[36'h300] = 128'd100;
+    for (int w = 0; w < 4; w++)
+      memory[36'h301 + 36'(w)] = mask[128 * w +: 128];
+    root_valid[0] = 1'b1;
+    root_key[0] = 6'd0;
+    root_node[0] = 36'h100;
+
+    passed = 0;
+    ray = make_ray(-10240, 512, 512, 4096, 0, 0, 0, T_INF);
+    passed += hand_case("along +x to bit 3", ray, hit_record(ray[15:0], 13312, 3, 0, 0, 20'd100), 4, 0, 0, 0);
+    ray = make_ray(-10240, 1536, 512, 4096, 0, 0, 0, T_INF);
+    passed += hand_case("along +x to bit 8", ray, hit_record(ray[15:0], 10240, 0, 1, 0, 20'd101), 1, 0, 0, 0);
+    ray = make_ray(-10240, 2560, 512, 4096, 0, 0, 0, T_INF);
+    passed += hand_case("along +x through the leaf and out", ray, miss_record(ray[15:0], 24'hFFFFFF), 8, 7, 15, 3);
+    ray = make_ray(20480, 512, 512, -4096, 0, 0, 0, T_INF);
+    passed += hand_case("along -x from inside", ray, hit_record(ray[15:0], 16384, 3, 0, 0, 20'd100), 5, 2, 0, 0);
+    ray = make_ray(-10240, 512, 512, 4096, 0, 0, 0, 12000);
+    passed += hand_case("t maximum inside the leaf", ray, miss_record(ray[15:0], 24'd12000), 2, 0, 0, 0);
+    ray = make_ray(-512, 512, 512, 0, 4096, 0, 0, T_INF);
+    passed += hand_case("zero x outside", ray, miss_record(ray[15:0], 24'hFFFFFF), 0, 0, 0, 0);
+    ray = make_ray(-2048, -2048, -2048, 4096, 4096, 4096, 0, T_INF);
+    passed += hand_case("diagonal, ties to x then y", ray, hit_record(ray[15:0], 3072, 1, 1, 0, 20'd102), 3, 0, 0, 0);
+    ray = make_ray(-10240, 1536, 3584, 4096, 0, 0, 0, T_INF);
+    passed += hand_case("bit 200 in the second mask word", ray, hit_record(ray[15:0], 10240, 0, 1, 3, 20'd104), 1, 0, 0, 0);
+    ray = make_ray(-10240, 512, 512, 4096, 0, 0, 5000000, T_INF);
+    passed += hand_case("t minimum beyond the volume", ray, miss_record(ray[15:0], 24'hFFFFFF), 0, 0, 0, 0);
+    ray = make_ray(5120000, 512, 512, -4096, 0, 0, 0, T_INF);
+    passed += hand_case("along -x from beyond the far face", ray, hit_record(ray[15:0], 5115904, 3, 0, 0, 20'd100), 5, 7, 15, 3);
+    note($sformatf("reference model: %0d of 10 hand-worked cases agree", passed));
+    clear_volume();
+  endtask
+
+  // Run start: both resets from time 0
+
+  task automatic start_run(input int core_length, input int axi_length);
+    core_reset_length = core_length;
+    axi_reset_length = axi_length;
+    wait (rst_n && s_axi_aresetn);
+    wait_cycles(12);
+    read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID");
+    begin
+      logic [31:0] config_value;
+      read_okay(REG_CONFIG, config_value, "CONFIG");
+      engines = int'(config_value[3:0]);
+      if (engines < 1 || engines > 3 || config_value[31:4] != {8'd0, 8'd16, 8'd64, 4'd4})
+        fail($sformatf("CONFIG reads %08h", config_value));
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(200);
+    if (expected.size() > 0)
+      fail($sformatf("%0d records never came", expected.size()));
+    note($sformatf("%0d rays accepted, %0d records, %0d dropped by resets, %0d fetches, %0d core and %0d AXI4-Lite resets",
+                   rays_accepted, records_taken, rays_dropped, fetches_total, core_resets, axi_resets));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // Tests
+
+  task automatic run_traversal();
+    int random_rays;
+    if (!$value$plusargs("rays=%d", random_rays))
+      random_rays = 350;
+    program_traversal_table();
+    queue_directed_rays();
+    note($sformatf("traversal: %0d directed rays", ray_queue.size()));
+    drain("directed rays");
+    queue_random_rays(random_rays);
+    note($sformatf("traversal: %0d random rays", random_rays));
+    drain("random rays");
+    check_coverage();
+    wait_idle("traversal");
+    check_counters("traversal");
+  endtask
+
+  task automatic run_workload();
+    int total;
+    int group_size;
+    real d [3];
+    real o [3];
+    real exit_time;
+    real jitter;
+    logic [47:0] cycles_start;
+    logic [47:0] steps_start;
+    logic [47:0] cycles_end;
+    logic [47:0] steps_end;
+    longint window_start;
+    longint window_end;
+    real figure;
+    if (!$value$plusargs("rays=%d", total))
+      total = 1600;
+    program_entry(0, 1'b1, 6'd0, upper_main);
+    fetch_latency_min = 16;
+    fetch_latency_max = 40;
+
+    // groups of 8 neighbouring rays on long walks inside the block
+    group_size = 8;
+    for (int g = 0; g < total / group_size; g++) begin
+      for (int a = 0; a < 3; a++) begin
+        d[a] = (pick(0, 1) == 0) ? 0.3 + 0.7 * uniform() : -(0.3 + 0.7 * uniform());
+        o[a] = (d[a] > 0.0) ? 64.5 + 6.0 * uniform() : 95.5 - 6.0 * uniform();
+      end
+      exit_time = 1.0e9;
+      for (int a = 0; a < 3; a++)
+        if (((d[a] > 0.0) ? (95.9 - o[a]) / d[a] : (64.1 - o[a]) / d[a]) < exit_time)
+          exit_time = (d[a] > 0.0) ? (95.9 - o[a]) / d[a] : (64.1 - o[a]) / d[a];
+      for (int i = 0; i < group_size; i++) begin
+        jitter = uniform() - 0.5;
+        ray_queue.push_back(make_ray(fixed_origin(o[0] + jitter), fixed_origin(o[1] + 0.7 * jitter), fixed_origin(o[2] - jitter),
+                                     fixed_inverse(d[0]), fixed_inverse(d[1]), fixed_inverse(d[2]), 0,
+                                     fixed_time(exit_time - 1.0)));
+      end
+    end
+    note($sformatf("workload: %0d rays queued", ray_queue.size()));
+
+    // first snapshot once every slice has rays to spare
+    wait (rays_since_reset >= 400);
+    snapshot();
+    window_start = cycle;
+    note($sformatf("workload: first snapshot with %0d rays accepted, %0d queued", rays_since_reset, ray_queue.size()));
+    read_counter(REG_CYCLES, cycles_start);
+    read_counter(REG_STEPS, steps_start);
+
+    // second snapshot while the ray port is still backed up
+    wait (ray_queue.size() <= 300);
+    snapshot();
+    window_end = cycle;
+    note($sformatf("workload: second snapshot with %0d rays accepted, %0d queued", rays_since_reset, ray_queue.size()));
+    if (ray_queue.size() == 0)
+      fail("workload: the ray queue ran dry inside the window");
+    read_counter(REG_CYCLES, cycles_end);
+    read_counter(REG_STEPS, steps_end);
+    if (cycles_end <= cycles_start)
+      fail("workload: CYCLES did not advance between the snapshots");
+    figure = real'(steps_end - steps_start) / (real'(cycles_end - cycles_start) * 4.0 * real'(engines));
+    note($sformatf("workload: %0d steps in %0d cycles with %0d engines per slice", steps_end - steps_start,
+                   cycles_end - cycles_start, engines));
+    $display("FIGURE steps_per_engine_cycle %0.4f", figure);
+    $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE window_end_ns %0.1f", real'(window_end) * period_ns);
+
+    drain("workload");
+    wait_idle("workload");
+    check_counters("workload");
+    note($sformatf("workload: L1 took %0d fetches; filling every slice once takes %0d", fetches_since_reset, 64 + 4 * (8 + 5 * 64)));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic run_backpressure();
+    int total;
+    bit done;
+    logic [31:0] status;
+    logic [15:0] watched [$];
+    bit still_inside;
+    if (!$value$plusargs("rays=%d", total))
+      total = 400;
+    axi_shuffle = 1'b1;
+    bready_percent = 40;
+    rready_percent = 40;
+    program_traversal_table();
+    hit_ready_percent = 45;
+    fetch_ready_percent = 45;
+    response_percent = 60;
+    fetch_latency_min = 1;
+    fetch_latency_max = 60;
+    ray_gap_percent = 20;
+    queue_random_rays(total);
+    note($sformatf("backpressure: %0d rays under random hit_ready, fetch_req_ready, bready and rready", total));
+    done = 1'b0;
+    fork
+      begin
+        drain("backpressure");
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          case (pick(0, 3))
+            0: begin
+              watched.delete();
+              foreach (expected[tag])
+                watched.push_back(tag);
+              read_okay(REG_STATUS, status, "status in traffic");
+              still_inside = 1'b0;
+              foreach (watched[i])
+                if (expected.exists(watched[i]))
+                  still_inside = 1'b1;
+              if (still_inside && status[0])
+                fail("STATUS.IDLE reads 1 while a ray is in the tile");
+            end
+            1: snapshot();
+            2: read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID in traffic");
+            default: begin
+              int entry;
+              entry = pick(0, 15);
+              read_expect(root_address(entry, ROOT_LOW), root_registers[entry][ROOT_LOW], '1, OKAY, "root entry in traffic");
+            end
+          endcase
+          wait_cycles(pick(0, 20));
+        end
+      end
+    join
+    hit_ready_percent = 100;
+    fetch_ready_percent = 100;
+    wait_idle("backpressure");
+    check_counters("backpressure");
+  endtask
+
+  // outcome of an access that a reset may have cut
+  task automatic do_post_reset_checks(input string what);
+    logic [47:0] value;
+    do_check_root_table({what, ": root table after the core reset"});
+    read_counter(REG_RAYS, value);
+    if (value != 0)
+      fail($sformatf("%s: RAYS snapshot reads %0d after the core reset", what, value));
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    int length;
+    logic [31:0] pattern;
+    program_traversal_table();
+    fetch_latency_min = 20;
+    fetch_latency_max = 60;
+
+    // core reset in mid-traffic with fetches outstanding, then an access in its first cycle after
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      queue_random_rays(120);
+      wait (fetch_queue.size() >= 3 || random_rays_pending == 0);
+      wait_cycles(pick(0, 6));
+      length = (iteration % 3 == 2) ? 100 : ((iteration % 3 == 1) ? pick(9, 40) : CORE_RESET_MIN);
+      note($sformatf("reset_core: core reset of %0d cycles with %0d fetches outstanding and %0d rays in flight", length,
+                     fetch_queue.size(), expected.size()));
+      if (fetch_queue.size() == 0)
+        fail("reset_core: no fetch was outstanding at the core reset");
+      fork
+        core_reset(length);
+        begin
+          wait (!rst_n);
+          cancel_rays();
+          if (length == 100) begin
+            wait (core_reset_edges >= 10);
+            read_expect(REG_STATUS, 32'h2, 32'h2, OKAY, "STATUS.CORE_RESET in the core reset");
+            read_expect(REG_STEPS, 32'd0, '1, SLVERR, "counter in the core reset");
+            read_expect(root_address(0, ROOT_KEY), 32'd0, '1, SLVERR, "root entry in the core reset");
+            write_expect(root_address(3, ROOT_LOW), 32'h1234, SLVERR, "root entry in the core reset");
+            write_expect(REG_CONTROL, SNAPSHOT, SLVERR, "CONTROL in the core reset");
+            read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID in the core reset");
+          end
+          wait (rst_n);
+          pattern = next_random(stimulus_state);
+          axi_write(root_address(8, ROOT_LOW), pattern, 4'hF, response, completed);
+          if (completed && response == OKAY)
+            apply_root_write(8, ROOT_LOW, pattern);
+          else if (!completed || response != SLVERR)
+            fail("reset_core: write in the first cycle after the reset got no valid response");
+        end
+      join
+      ray_queue.push_back(random_ray());
+      wait_cycles(20);
+      post_reset_checks("reset_core");
+      wait_idle("reset_core");
+      program_traversal_table();
+    end
+
+    // core reset at each cycle of a register write and read
+    for (int offset = 0; offset < 14; offset++) begin
+      pattern = next_random(stimulus_state) | 32'h1;
+      fork
+        axi_write(root_address(6, ROOT_LOW), pattern, 4'hF, response, completed);
+        begin
+          wait (write_busy && write_started);
+          wait (cycle >= write_start_cycle + longint'(offset));
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      wait (rst_n);
+      wait_cycles(6);
+      read_okay(root_address(6, ROOT_LOW), data, "root entry after a write cut by a core reset");
+      if (!completed)
+        fail("reset_core: a core reset dropped an AXI4-Lite write");
+      else if (response == SLVERR && data != 0)
+        fail($sformatf("reset_core: write at offset %0d returned SLVERR but left %08h", offset, data));
+      else if (data != 0 && data != pattern)
+        fail($sformatf("reset_core: write at offset %0d left %08h", offset, data));
+      root_registers[6][ROOT_LOW] = data;
+      apply_root_write(6, ROOT_LOW, data);
+      fork
+        axi_read(REG_STEPS, data, response, completed);
+        begin
+          wait (read_busy && read_started);
+          wait (cycle >= read_start_cycle + longint'(offset));
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      if (!completed || (response == SLVERR && data != 0) || (response != SLVERR && response != OKAY))
+        fail($sformatf("reset_core: read at offset %0d gave %08h %s", offset, data, response_name(response)));
+    end
+    wait (rst_n);
+    wait_cycles(8);
+    post_reset_checks("reset_core sweep");
+    program_traversal_table();
+    queue_random_rays(150);
+    wait_idle("reset_core final rays");
+    check_counters("reset_core");
+  endtask
+
+  task automatic run_reset_axi();
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] pattern;
+    logic [1:0] response;
+    bit completed;
+    program_traversal_table();
+    snapshot();
+    ray_gap_percent = 40;
+    queue_random_rays(350);
+
+    // AXI4-Lite reset at each cycle of a write and a read, rays in flight
+    for (int offset = 0; offset < 16; offset++) begin
+      read_okay(REG_CYCLES, earlier, "snapshot before");
+      fork
+        axi_write(REG_CONTROL, SNAPSHOT, 4'hF, response, completed);
+        begin
+          wait (write_busy && write_started);
+          wait (cycle >= write_start_cycle + longint'(offset));
+          axi_reset(AXI_RESET_MIN);
+          read_okay(REG_CYCLES, later, "first access after the AXI4-Lite reset");
+        end
+      join
+      if (completed && response != OKAY)
+        fail($sformatf("reset_axi: SNAPSHOT at offset %0d returned %s", offset, response_name(response)));
+      if (completed && later == earlier)
+        fail($sformatf("reset_axi: SNAPSHOT at offset %0d returned OKAY but took no snapshot", offset));
+      fork
+        axi_read(REG_ID, data, response, completed);
+        begin
+          wait (read_busy && read_started);
+          wait (cycle >= read_start_cycle + longint'(offset));
+          axi_reset(AXI_RESET_MIN);
+          read_expect(REG_CONFIG, {8'd0, 8'd16, 8'd64, 4'd4, 4'(engines)}, '1, OKAY, "first access after the AXI4-Lite reset");
+        end
+      join
+      if (completed && (data != ID_VALUE || response != OKAY))
+        fail($sformatf("reset_axi: read at offset %0d gave %08h %s", offset, data, response_name(response)));
+    end
+
+    // reset while a response waits for its ready
+    bready_percent = 0;
+    fork
+      axi_write(REG_CONTROL, SNAPSHOT, 4'hF, response, completed);
+      begin
+        wait (s_axi_bvalid && aw_done && w_done);
+        wait_cycles(4);
+        axi_reset(AXI_RESET_MIN + 3);
+      end
+    join
+    bready_percent = 100;
+    if (completed)
+      fail("reset_axi: a write completed although its response was never taken");
+    rready_percent = 0;
+    fork
+      axi_read(REG_STATUS, data, response, completed);
+      begin
+        wait (s_axi_rvalid && ar_done);
+        wait_cycles(4);
+        axi_reset(AXI_RESET_MIN);
+      end
+    join
+    rready_percent = 100;
+    read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID after the AXI4-Lite resets");
+    drain("reset_axi rays");
+    wait_idle("reset_axi");
+
+    // AXI4-Lite reset at each cycle of a root-table write, tile idle
+    for (int offset = 0; offset < 12; offset++) begin
+      old_value = root_registers[11][ROOT_LOW];
+      pattern = next_random(stimulus_state);
+      fork
+        axi_write(root_address(11, ROOT_LOW), pattern, 4'hF, response, completed);
+        begin
+          wait (write_busy && write_started);
+          wait (cycle >= write_start_cycle + longint'(offset));
+          axi_reset(AXI_RESET_MIN);
+        end
+      join
+      read_okay(root_address(11, ROOT_LOW), data, "root entry after a write cut by an AXI4-Lite reset");
+      if (completed && response == OKAY && data != pattern)
+        fail($sformatf("reset_axi: write at offset %0d returned OKAY but left %08h", offset, data));
+      else if (data != pattern && data != old_value)
+        fail($sformatf("reset_axi: write at offset %0d left %08h, neither old %08h nor new %08h", offset, data, old_value, pattern));
+      apply_root_write(11, ROOT_LOW, data);
+    end
+
+    // the AXI4-Lite reset leaves the table, the counters and the rays alone
+    check_root_table("reset_axi root table");
+    check_counters("reset_axi");
+    queue_random_rays(60);
+    wait_idle("reset_axi final rays");
+  endtask
+
+  task automatic run_reset_both();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    bit kind;
+    program_traversal_table();
+    queue_random_rays(80);
+    wait_idle("reset_both first rays");
+
+    // both resets at their minimum lengths at each cycle of an access, rays in flight
+    for (int offset = 0; offset < 14; offset++) begin
+      queue_random_rays(30);
+      wait (expected.size() > 4 || random_rays_pending == 0);
+      kind = offset[0];
+      fork
+        begin
+          if (kind)
+            axi_write(REG_CONTROL, SNAPSHOT, 4'hF, response, completed);
+          else
+            axi_read(REG_STEPS, data, response, completed);
+        end
+        begin
+          if (kind) begin
+            wait (write_busy && write_started);
+            wait (cycle >= write_start_cycle + longint'(offset));
+          end else begin
+            wait (read_busy && read_started);
+            wait (cycle >= read_start_cycle + longint'(offset));
+          end
+          cancel_rays();
+          both_resets(CORE_RESET_MIN, AXI_RESET_MIN);
+          read_expect(REG_ID, ID_VALUE, '1, OKAY, "first access after both resets");
+        end
+      join
+      if (completed && !kind && response == SLVERR && data != 0)
+        fail($sformatf("reset_both: read at offset %0d returned SLVERR with data %08h", offset, data));
+      if (completed && response != OKAY && response != SLVERR)
+        fail($sformatf("reset_both: access at offset %0d returned %b", offset, response));
+      wait_cycles(6);
+      post_reset_checks("reset_both");
+      wait_idle("reset_both");
+      program_traversal_table();
+    end
+
+    // AXI4-Lite reset inside a core reset
+    queue_random_rays(40);
+    wait (expected.size() > 4 || random_rays_pending == 0);
+    fork
+      core_reset(40);
+      begin
+        wait (!rst_n);
+        cancel_rays();
+        wait (core_reset_edges >= 10);
+        axi_reset(AXI_RESET_MIN);
+        read_expect(REG_STATUS, 32'h2, 32'h2, OKAY, "STATUS after the AXI4-Lite reset inside the core reset");
+      end
+    join
+    wait_cycles(6);
+    post_reset_checks("reset_both nested");
+    program_traversal_table();
+    queue_random_rays(80);
+    wait_idle("reset_both final rays");
+    check_counters("reset_both");
+  endtask
+
+  task automatic run_root_table();
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [1:0] response;
+    bit completed;
+    logic [207:0] ray;
+    trace_t old_result;
+    trace_t new_result;
+    logic [35:0] old_node;
+    int differing;
+    int attempts;
+    program_traversal_table();
+
+    // writes during traffic are refused and change nothing
+    queue_random_rays(200);
+    wait (expected.size() > 16);
+    snapshot();
+    read_okay(REG_CYCLES, earlier, "snapshot before");
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      inflight_floor = 1000;
+      case (attempt)
+        0: axi_write(root_address(0, ROOT_KEY), 32'h0, 4'hF, response, completed);
+        1: axi_write(root_address(0, ROOT_LOW), upper_new[31:0], 4'hF, response, completed);
+        2: axi_write(root_address(5, ROOT_HIGH), 32'h7, 4'hF, response, completed);
+        3: axi_write(root_address(12, ROOT_KEY), 32'h8000_0002, 4'hF, response, completed);
+        4: axi_write(REG_CONTROL, FLUSH, 4'hF, response, completed);
+        default: axi_write(REG_CONTROL, FLUSH | SNAPSHOT, 4'hF, response, completed);
+      endcase
+      if (inflight_floor == 0)
+        fail("root_table: the tile ran empty during a write meant for traffic");
+      else if (!completed || response != SLVERR)
+        fail($sformatf("root_table: write %0d during traffic returned %s", attempt, completed ? response_name(response) : "nothing"));
+    end
+    read_okay(REG_CYCLES, later, "snapshot after");
+    if (later != earlier)
+      fail("root_table: a refused FLUSH | SNAPSHOT took a snapshot");
+    drain("root_table traffic");
+    check_root_table("root table after refused writes");
+    wait_idle("root_table");
+
+    // FLUSH when idle, then the upper node is fetched again
+    write_expect(REG_CONTROL, FLUSH, OKAY, "FLUSH when idle");
+    watch_node = upper_main;
+    watch_words = 64;
+    watch_hits = 0;
+    for (int i = 0; i < 20; i++) begin
+      ray = random_ray();
+      if (ray[39:37] == 3'b000 && ray[63:61] == 3'b000 && ray[87:85] == 3'b000 && trace(ray).leaf_visits > 0)
+        ray_queue.push_back(ray);
+    end
+    ray_queue.push_back(make_ray(fixed_origin(46.5), fixed_origin(17.5), fixed_origin(-3.0), 0, 0, 4096, 0, T_INF));
+    wait_idle("root_table after FLUSH");
+    if (watch_hits == 0)
+      fail("root_table: no upper-node word was fetched after FLUSH");
+
+    // rewrite entry 0 to the second tree without a flush
+    watch_node = upper_new;
+    watch_hits = 0;
+    write_root(0, ROOT_LOW, upper_new[31:0], OKAY, "rewrite entry 0");
+    write_root(0, ROOT_HIGH, {28'd0, upper_new[35:32]}, OKAY, "rewrite entry 0");
+    differing = 0;
+    for (int i = 0; i < 120; i++) begin
+      ray = random_ray();
+      new_result = trace(ray);
+      root_node[0] = upper_main;
+      old_result = trace(ray);
+      root_node[0] = upper_new;
+      if (new_result.record[95:16] != old_result.record[95:16])
+        differing++;
+      ray_queue.push_back(ray);
+    end
+    wait_idle("root_table after the rewrite");
+    note($sformatf("root_table: %0d of 120 rays differ between the old and the new node of entry 0", differing));
+    if (differing == 0)
+      fail("root_table: the rewrite test cannot tell the two trees apart");
+    if (watch_hits == 0)
+      fail("root_table: the rewritten entry's node was never fetched");
+
+    // SNAPSHOT with FLUSH when idle is taken
+    read_okay(REG_CYCLES, earlier, "snapshot before");
+    write_expect(REG_CONTROL, FLUSH | SNAPSHOT, OKAY, "FLUSH | SNAPSHOT when idle");
+    read_okay(REG_CYCLES, later, "snapshot after");
+    if (later == earlier)
+      fail("root_table: FLUSH | SNAPSHOT when idle took no snapshot");
+
+    // a ray that arrives around a root write sees the table that the response implies
+    for (int offset = -3; offset < 9; offset++) begin
+      old_node = root_node[0];
+      attempts = 0;
+      do begin
+        ray = random_ray();
+        old_result = trace(ray);
+        root_node[0] = (old_node == upper_main) ? upper_new : upper_main;
+        new_result = trace(ray);
+        root_node[0] = old_node;
+        attempts++;
+      end while (new_result.record[95:16] == old_result.record[95:16] && attempts < 500);
+      race_active = 1'b1;
+      race_seen = 1'b0;
+      race_tag = ray[15:0];
+      fork
+        axi_write(root_address(0, ROOT_LOW), (old_node == upper_main) ? upper_new[31:0] : upper_main[31:0], 4'hF, response, completed);
+        begin
+          if (offset < 0) begin
+            ray_queue.push_back(ray);
+            wait_cycles(-offset);
+          end else begin
+            wait (write_busy && write_started);
+            wait (cycle >= write_start_cycle + longint'(offset));
+            ray_queue.push_back(ray);
+          end
+        end
+      join
+      if (completed && response == OKAY)
+        apply_root_write(0, ROOT_LOW, (old_node == upper_main) ? upper_new[31:0] : upper_main[31:0]);
+      wait (race_seen);
+      race_active = 1'b0;
+      steps_since_reset += ((completed && response == OKAY) ? longint'(new_result.steps) : longint'(old_result.steps)) - race_counted_steps;
+      if (!completed || (response != OKAY && response != SLVERR))
+        fail("root_table: the write raced by a ray got no valid response");
+      else if (race_record !== ((response == OKAY) ? new_result.record : old_result.record))
+        fail($sformatf("root_table: ray at offset %0d after a write that returned %s gave %s, old table %s, new table %s",
+                       offset, response_name(response), describe_record(race_record),
+                       describe_record(old_result.record), describe_record(new_result.record)));
+      wait_idle("root_table race");
+    end
+
+    // an empty table turns every ray into a miss
+    for (int i = 0; i < 16; i++)
+      write_root(i, ROOT_KEY, root_registers[i][ROOT_KEY] & 32'h7FFF_FFFF, OKAY, "invalidate entry");
+    queue_random_rays(40);
+    wait_idle("root_table with an empty table");
+    check_counters("root_table");
+  endtask
+
+  task automatic run_phase();
+    logic [31:0] pattern;
+    int entry;
+    program_traversal_table();
+    ray_gap_percent = 60;
+    queue_random_rays(300);
+
+    // dropped and held phase pulses under register traffic and rays
+    for (int i = 0; i < 40; i++) begin
+      fork
+        begin
+          case (pick(0, 3))
+            0: read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID across a phase fault");
+            1: read_expect(REG_CONFIG, {8'd0, 8'd16, 8'd64, 4'd4, 4'(engines)}, '1, OKAY, "CONFIG across a phase fault");
+            2: snapshot();
+            default: begin
+              entry = pick(0, 15);
+              read_expect(root_address(entry, ROOT_KEY), root_registers[entry][ROOT_KEY], ROOT_FIELDS[ROOT_KEY], OKAY,
+                          "root entry across a phase fault");
+            end
+          endcase
+        end
+        begin
+          wait_cycles(pick(0, 8));
+          if (pick(0, 1) == 0)
+            phase_drop_request = pick(1, 2);
+          else
+            phase_hold_request = pick(2, 6);
+        end
+      join
+    end
+    drain("phase rays");
+    wait_idle("phase");
+
+    // root writes across phase faults, tile idle
+    for (int i = 0; i < 24; i++) begin
+      entry = pick(10, 15);
+      pattern = next_random(stimulus_state);
+      fork
+        write_root(entry, ROOT_LOW, pattern, OKAY, "root write across a phase fault");
+        begin
+          wait_cycles(pick(0, 8));
+          if (i % 2 == 0)
+            phase_drop_request = 1;
+          else
+            phase_hold_request = pick(2, 5);
+        end
+      join
+      read_expect(root_address(entry, ROOT_LOW), pattern, '1, OKAY, "root entry after a phase fault");
+    end
+
+    // an AXI4-Lite reset inside a core reset, with a phase fault in it
+    fork
+      core_reset(40);
+      begin
+        wait (!rst_n);
+        wait (core_reset_edges >= 8);
+        axi_reset(AXI_RESET_MIN);
+        phase_drop_request = 1;
+        read_expect(REG_STATUS, 32'h2, 32'h2, OKAY, "STATUS after the AXI4-Lite reset inside the core reset");
+        phase_hold_request = 3;
+        read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID after the AXI4-Lite reset inside the core reset");
+      end
+    join
+    wait_cycles(6);
+    post_reset_checks("phase");
+    program_traversal_table();
+    check_root_table("phase root table");
+    queue_random_rays(80);
+    wait_idle("phase final rays");
+    check_counters("phase");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    logic [47:0] cycles_first;
+    logic [47:0] cycles_second;
+    longint accept_first;
+    longint accept_second;
+    logic [11:0] unmapped [$];
+    logic [11:0] read_only [$];
+
+    // identity, configuration, status and control
+    read_expect(REG_STATUS, 32'h1, '1, OKAY, "STATUS when idle");
+    read_expect(REG_CONTROL, 32'd0, '1, OKAY, "CONTROL reads 0");
+    write_expect(REG_CONTROL, 32'd0, OKAY, "CONTROL with no bit set");
+
+    // unmapped addresses
+    unmapped = '{12'h038, 12'h03C, 12'h040, 12'h0FC, 12'h10C, 12'h11C, 12'h1FC, 12'h200, 12'h204, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], 32'd0, '1, SLVERR, "unmapped read");
+      write_expect(unmapped[i], next_random(stimulus_state), SLVERR, "unmapped write");
+    end
+
+    // writes to read-only registers
+    read_only = '{REG_ID, REG_CONFIG, REG_STATUS, REG_CYCLES, REG_CYCLES + 12'd4, REG_STEPS, REG_STEPS + 12'd4, REG_RAYS,
+                  REG_RAYS + 12'd4, REG_RECORDS, REG_RECORDS + 12'd4, REG_FETCHES, REG_FETCHES + 12'd4};
+    foreach (read_only[i])
+      write_expect(read_only[i], 32'hFFFF_FFFF, SLVERR, "write to a read-only register");
+    read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID after writes");
+    read_expect(REG_STATUS, 32'h1, '1, OKAY, "STATUS after writes");
+    read_expect(REG_RAYS, 32'd0, '1, OKAY, "RAYS snapshot after writes");
+
+    // the whole root table, with junk in the unused bits
+    for (int i = 0; i < 16; i++) begin
+      write_root(i, ROOT_LOW, next_random(stimulus_state), OKAY, "root table");
+      write_root(i, ROOT_HIGH, next_random(stimulus_state), OKAY, "root table");
+      write_root(i, ROOT_KEY, next_random(stimulus_state), OKAY, "root table");
+    end
+    check_root_table("root table read back");
+
+    // partial strobes change nothing
+    for (int i = 0; i < 6; i++) begin
+      int entry;
+      int field;
+      logic [3:0] strobe;
+      entry = pick(0, 15);
+      field = pick(0, 2);
+      strobe = 4'(pick(0, 14));
+      axi_write(root_address(entry, field), ~root_registers[entry][field], strobe, response, completed);
+      if (!completed || response != SLVERR)
+        fail($sformatf("root write with strobe %b returned %s", strobe, response_name(response)));
+    end
+    axi_write(REG_CONTROL, SNAPSHOT, 4'b0111, response, completed);
+    if (!completed || response != SLVERR)
+      fail("SNAPSHOT with a partial strobe was not refused");
+    read_expect(REG_CYCLES, 32'd0, '1, OKAY, "no snapshot after a partial strobe");
+    check_root_table("root table after partial strobes");
+
+    // rays through the scene with junk-keyed entries
+    program_traversal_table();
+    for (int i = 0; i < 16; i++)
+      write_root(i, ROOT_KEY, root_registers[i][ROOT_KEY] | 32'h7FFF_FFC0, OKAY, "root key with junk");
+    queue_random_rays(150);
+    wait_idle("registers rays");
+    check_counters("registers");
+
+    // the cycle counter between two identical snapshots
+    snapshot();
+    accept_first = write_accept_cycle;
+    read_counter(REG_CYCLES, cycles_first);
+    wait_cycles(pick(20, 200));
+    snapshot();
+    accept_second = write_accept_cycle;
+    read_counter(REG_CYCLES, cycles_second);
+    if (cycles_second - cycles_first != 48'(accept_second - accept_first))
+      fail($sformatf("CYCLES advanced %0d between snapshots taken %0d cycles apart", cycles_second - cycles_first,
+                     accept_second - accept_first));
+    if (cycles_first > 48'(cycle) || cycles_first + 48'd64 < 48'(accept_first) - 48'd64)
+      fail($sformatf("CYCLES snapshot %0d does not fit %0d cycles since the run began", cycles_first, accept_first));
+
+    // a read and a write of one register at once see each other in either order
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] old_value;
+      logic [31:0] pattern;
+      logic [1:0] concurrent_response;
+      bit read_completed;
+      old_value = root_registers[13][ROOT_LOW];
+      pattern = next_random(stimulus_state);
+      fork
+        axi_write(root_address(13, ROOT_LOW), pattern, 4'hF, response, completed);
+        begin
+          wait_cycles(pick(0, 3));
+          axi_read(root_address(13, ROOT_LOW), data, concurrent_response, read_completed);
+        end
+      join
+      if (!completed || response != OKAY || !read_completed || concurrent_response != OKAY || (data != old_value && data != pattern))
+        fail($sformatf("concurrent read gave %08h, old %08h, new %08h", data, old_value, pattern));
+      apply_root_write(13, ROOT_LOW, pattern);
+    end
+
+    // register behaviour in a core reset
+    fork
+      core_reset(60);
+      begin
+        wait (!rst_n);
+        wait (core_reset_edges >= 10);
+        read_expect(REG_STATUS, 32'h2, 32'h2, OKAY, "STATUS.CORE_RESET");
+        read_expect(REG_ID, ID_VALUE, '1, OKAY, "ID in the core reset");
+        read_expect(REG_CONFIG, {8'd0, 8'd16, 8'd64, 4'd4, 4'(engines)}, '1, OKAY, "CONFIG in the core reset");
+        read_expect(REG_CYCLES, 32'd0, '1, SLVERR, "CYCLES in the core reset");
+        read_expect(REG_RECORDS + 12'd4, 32'd0, '1, SLVERR, "RECORDS_HI in the core reset");
+        read_expect(root_address(4, ROOT_HIGH), 32'd0, '1, SLVERR, "root entry in the core reset");
+        write_expect(root_address(4, ROOT_KEY), 32'h8000_0001, SLVERR, "root entry in the core reset");
+        write_expect(REG_CONTROL, SNAPSHOT, SLVERR, "CONTROL in the core reset");
+        write_expect(REG_CONTROL, FLUSH, SLVERR, "CONTROL in the core reset");
+      end
+    join
+    wait_cycles(8);
+    read_expect(REG_STATUS, 32'h1, 32'h3, OKAY, "STATUS after the core reset");
+    post_reset_checks("registers");
+    read_expect(REG_CYCLES, 32'd0, '1, OKAY, "CYCLES snapshot after the core reset");
+    read_expect(REG_STEPS + 12'd4, 32'd0, '1, OKAY, "STEPS_HI snapshot after the core reset");
+    program_traversal_table();
+    queue_random_rays(40);
+    wait_idle("registers after the core reset");
+    check_counters("registers after the core reset");
+  endtask
+
+  // Heavy steps run in one process, so that the compiled bench holds one copy of each
+  typedef enum int {STEP_DRAIN, STEP_WAIT_IDLE, STEP_CHECK_COUNTERS, STEP_PROGRAM_TABLE, STEP_CHECK_ROOT_TABLE,
+                    STEP_AFTER_CORE_RESET} step_t;
+  step_t step_kind = STEP_DRAIN;
+  string step_what = "";
+  bit step_busy = 1'b0;
+
+  task automatic run_step(input step_t kind, input string what);
+    wait (!step_busy);
+    step_kind = kind;
+    step_what = what;
+    step_busy = 1'b1;
+    wait (!step_busy);
+  endtask
+
+  initial begin
+    forever begin
+      wait (step_busy);
+      case (step_kind)
+        STEP_DRAIN: do_drain(step_what);
+        STEP_WAIT_IDLE: do_wait_idle(step_what);
+        STEP_CHECK_COUNTERS: do_check_counters(step_what);
+        STEP_PROGRAM_TABLE: do_program_traversal_table();
+        STEP_CHECK_ROOT_TABLE: do_check_root_table(step_what);
+        default: do_post_reset_checks(step_what);
+      endcase
+      step_busy = 1'b0;
+    end
+  end
+
+  task automatic drain(input string what);
+    run_step(STEP_DRAIN, what);
+  endtask
+
+  task automatic wait_idle(input string what);
+    run_step(STEP_WAIT_IDLE, what);
+  endtask
+
+  task automatic check_counters(input string what);
+    run_step(STEP_CHECK_COUNTERS, what);
+  endtask
+
+  task automatic program_traversal_table();
+    run_step(STEP_PROGRAM_TABLE, "");
+  endtask
+
+  task automatic check_root_table(input string what);
+    run_step(STEP_CHECK_ROOT_TABLE, what);
+  endtask
+
+  task automatic post_reset_checks(input string what);
+    run_step(STEP_AFTER_CORE_RESET, what);
+  endtask
+
+  // Scene for the run, built once
+  function automatic void build_scene();
+    logic [4095:0] cells;
+    if (test_name == "workload") begin
+      build_workload_scene();
+    end else begin
+      build_traversal_scene(test_name != "root_table", (test_name == "traversal") ? 10 : ((test_name == "phase" || test_name == "registers") ? 6 : 8));
+
+      // a second tree for region 0, its first leaves straddling the end of the address space
+      if (test_name == "root_table") begin
+        upper_new = allocate(64);
+        cells = random_cells(8);
+        cells[0] = 1'b1;
+        build_upper(upper_new, 6'd0, cells, 10, 36'hF_FFFF_FFFB);
+      end
+    end
+    note($sformatf("scene: %0d leaves, %0d memory words", leaf_corners.size(), memory.size()));
+  endfunction
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus_state = stimulus_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    cycle_state = cycle_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    clear_root_view();
+    $display("vtu_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // the reference model's hand-worked cases alone
+    if (test_name == "model") begin
+      check_reference_model();
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end else begin
+      case (test_name)
+        "workload": cycle_limit = 80000;
+        default: cycle_limit = 60000;
+      endcase
+      if (test_name == "traversal")
+        check_reference_model();
+      build_scene();
+      if (test_name == "reset_both")
+        start_run(CORE_RESET_MIN, AXI_RESET_MIN);
+      else
+        start_run(16, 6);
+
+      case (test_name)
+        "workload": run_workload();
+        "traversal": run_traversal();
+        "backpressure": run_backpressure();
+        "reset_core": run_reset_core();
+        "reset_axi": run_reset_axi();
+        "reset_both": run_reset_both();
+        "root_table": run_root_table();
+        "phase": run_phase();
+        "registers": run_registers();
+        default: fail($sformatf("unknown test '%s'", test_name));
+      endcase
+      finish_run();
+    end
+  end
+
+endmodule
