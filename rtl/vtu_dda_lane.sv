@@ -59,6 +59,25 @@ module vtu_dda_lane
   localparam logic [FIX_BITS-1:0]   T_INF = '1;
   localparam logic [COORD_BITS-1:0] COORD_LAST = '1;
 
+  // Compare two crossing times as a tree of 4-bit groups
+  // Written out because a carry chain of 24 stages does not fit beside the
+  // lookups and the commit in one cycle.
+  function automatic logic at_most(input logic [FIX_BITS-1:0] left, input logic [FIX_BITS-1:0] right);
+    localparam int GROUPS = FIX_BITS / 4;
+    logic [GROUPS-1:0] less;
+    logic [GROUPS-1:0] equal;
+    logic              result;
+    for (int g = 0; g < GROUPS; g++) begin
+      less[g]  = left[4*g +: 4] < right[4*g +: 4];
+      equal[g] = left[4*g +: 4] == right[4*g +: 4];
+    end
+    result = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      result = less[g] || equal[g] && result;
+    end
+    return result;
+  endfunction
+
   logic [2:0]                 status;
   logic                       clk_const;
   logic                       clk_mask;
@@ -94,9 +113,9 @@ module vtu_dda_lane
   assign leaving_lost  = status == LANE_LOST;
 
   // Pick the axis that crosses first, ties to x, then y, then z
-  assign tmax_x_first_y = state.tmax[0] <= state.tmax[1];
-  assign tmax_x_first_z = state.tmax[0] <= state.tmax[2];
-  assign tmax_y_first_z = state.tmax[1] <= state.tmax[2];
+  assign tmax_x_first_y = at_most(state.tmax[0], state.tmax[1]);
+  assign tmax_x_first_z = at_most(state.tmax[0], state.tmax[2]);
+  assign tmax_y_first_z = at_most(state.tmax[1], state.tmax[2]);
   assign axis[0] = tmax_x_first_y && tmax_x_first_z;
   assign axis[1] = !tmax_x_first_y && tmax_y_first_z;
   assign axis[2] = !tmax_x_first_z && !tmax_y_first_z;
@@ -105,7 +124,7 @@ module vtu_dda_lane
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       logic [FIX_BITS:0] sum;
-      past_end[a]   = state.tmax[a] >= t_end;
+      past_end[a]   = at_most(t_end, state.tmax[a]);
       at_face[a]    = negative[a] ? state.voxel[a] == '0 : state.voxel[a] == COORD_LAST;
       leaf_edge[a]  = negative[a] ? state.voxel[a][2:0] == 3'd0 : state.voxel[a][2:0] == 3'd7;
       lower_edge[a] = negative[a] ? state.voxel[a][5:0] == 6'd0 : state.voxel[a][5:0] == 6'd63;

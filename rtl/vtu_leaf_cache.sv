@@ -35,7 +35,6 @@ module vtu_leaf_cache
   output logic [LEAF_SLOTS-1:0]     filling_slots
 );
 
-
   logic [LEAF_SLOTS-1:0]                  valid;
   logic [LEAF_SLOTS-1:0]                  filling;
   logic [LEAF_SLOTS-1:0][KEY_BITS-1:0]    tag;

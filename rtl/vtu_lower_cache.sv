@@ -8,9 +8,10 @@ module vtu_lower_cache
   input  logic                      test_enable,
   input  logic                      flush,
 
-  // Slot bits of a node address are implied by its slot, and the tag keeps the rest
+  // Only bits 12:3 of a node address form its slot
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NODE_ADDR_BITS-1:0] hash_node,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [4:0]                hash_slot,
 
   input  logic                      read_enable,
@@ -18,7 +19,9 @@ module vtu_lower_cache
   input  logic [2:0]                read_word,
   output logic [WORD_BITS-1:0]      read_data,
 
+  // The tag leaves out node bits 7:3, which the slot implies
   input  logic [4:0]                lookup_slot,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NODE_ADDR_BITS-1:0] lookup_node,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                      lookup_hit,

@@ -125,6 +125,16 @@ module vtu_miss_unit
   logic                                       done_leaf;
   logic [SLOT_BITS-1:0]                       done_slot;
 
+  // holds entered a cycle late
+  logic                                       lower_set;
+  logic [RAY_ID_BITS-1:0]                     lower_set_ray;
+  logic [4:0]                                 lower_set_slot;
+  logic                                       lower_set_wake;
+  logic                                       leaf_set;
+  logic [RAY_ID_BITS-1:0]                     leaf_set_ray;
+  logic [SLOT_BITS-1:0]                       leaf_set_slot;
+  logic                                       leaf_set_wake;
+
   // claim
   logic                                       claim_taken;
 
@@ -258,6 +268,30 @@ module vtu_miss_unit
     {miss_req_leaf, miss_req_slot, miss_req_node} <= miss_entry[miss_head];
   end
 
+  // Register the new holds and enter them a cycle later
+  // The hold's slot is filling, so no allocation can take it meanwhile; the
+  // scans below still count the waiting holds, and a fill that ends in that cycle
+  // wakes them at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lower_set <= 1'b0;
+      leaf_set  <= 1'b0;
+    end else begin
+      lower_set <= hold_lower_set;
+      leaf_set  <= hold_leaf_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lower_set_ray  <= hold_lower_ray;
+    lower_set_slot <= hold_lower_slot;
+    leaf_set_ray   <= hold_leaf_ray;
+    leaf_set_slot  <= hold_leaf_slot;
+  end
+
+  assign lower_set_wake = lower_set && done_valid && !done_leaf && done_slot == {1'b0, lower_set_slot};
+  assign leaf_set_wake  = leaf_set && done_valid && done_leaf && done_slot == leaf_set_slot;
+
   // Hold a slot for each parked ray until the ray has read it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,37 +311,39 @@ module vtu_miss_unit
         hold_valid[release_leaf_ray] <= 1'b0;
         woken[release_leaf_ray]      <= 1'b0;
       end
-      if (hold_lower_set) begin
-        hold_valid[hold_lower_ray] <= 1'b1;
-        woken[hold_lower_ray]      <= 1'b0;
+      if (lower_set) begin
+        hold_valid[lower_set_ray] <= 1'b1;
+        woken[lower_set_ray]      <= lower_set_wake;
       end
-      if (hold_leaf_set) begin
-        hold_valid[hold_leaf_ray] <= 1'b1;
-        woken[hold_leaf_ray]      <= 1'b0;
+      if (leaf_set) begin
+        hold_valid[leaf_set_ray] <= 1'b1;
+        woken[leaf_set_ray]      <= leaf_set_wake;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hold_lower_set) begin
-      hold_leaf[hold_lower_ray] <= 1'b0;
-      hold_slot[hold_lower_ray] <= {1'b0, hold_lower_slot};
+    if (lower_set) begin
+      hold_leaf[lower_set_ray] <= 1'b0;
+      hold_slot[lower_set_ray] <= {1'b0, lower_set_slot};
     end
-    if (hold_leaf_set) begin
-      hold_leaf[hold_leaf_ray] <= 1'b1;
-      hold_slot[hold_leaf_ray] <= hold_leaf_slot;
+    if (leaf_set) begin
+      hold_leaf[leaf_set_ray] <= 1'b1;
+      hold_slot[leaf_set_ray] <= leaf_set_slot;
     end
   end
 
   // Scan the holds for the slots of this cycle's lookups and for the wake
   always_comb begin
-    held_lower = 1'b0;
-    held_leaf  = 1'b0;
+    held_lower = lower_set && lower_set_slot == held_lower_slot;
+    held_leaf  = leaf_set && leaf_set_slot == held_leaf_slot;
     for (int r = 0; r < RAY_SLOTS; r++) begin
       held_lower |= hold_valid[r] && !hold_leaf[r] && hold_slot[r] == {1'b0, held_lower_slot};
       held_leaf  |= hold_valid[r] && hold_leaf[r] && hold_slot[r] == held_leaf_slot;
       wake[r]     = done_valid && hold_valid[r] && !woken[r]
-                    && hold_leaf[r] == done_leaf && hold_slot[r] == done_slot;
+                    && hold_leaf[r] == done_leaf && hold_slot[r] == done_slot
+                    || lower_set_wake && lower_set_ray == RAY_ID_BITS'(r)
+                    || leaf_set_wake && leaf_set_ray == RAY_ID_BITS'(r);
     end
   end
 

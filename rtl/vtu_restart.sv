@@ -471,8 +471,9 @@ module vtu_restart
   assign free4 = !p4_valid || advance4;
 
   // Stage 4: add the child base and match the leaf tag
-  // Add only the low bits here and pick the high part by their carry, because
-  // the sum feeds the slot fold, the tag match and the allocation in one cycle.
+  // The leaf's address goes only to the miss request and the ray record; the
+  // match uses the lower node and the leaf's place, which come from registers.
+  // Only the low bits are added here, and their carry picks the high part.
   assign leaf_low     = p4_partial + (OFFSET_BITS+1)'({p4_below, 2'b00}) + (OFFSET_BITS+1)'(p4_below);
   assign leaf_address = p4.mode != MODE_LOWER ? p4.leaf
                       : {leaf_low[OFFSET_BITS] ? p4_base_high_next : p4_base_high, leaf_low[OFFSET_BITS-1:0]};
@@ -506,7 +507,7 @@ module vtu_restart
     end
   end
 
-  // Stage 5: register the leaf slot
+  // Stage 5: register the ray and its leaf slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p5_valid <= 1'b0;

@@ -271,6 +271,15 @@ module vtu_slice
   logic [SOURCE_BITS-1:0]            source_pointer;
   logic [SOURCE_BITS-1:0]            source_pick;
   logic                              source_found;
+  logic                              stage_load;
+  logic                              clk_stage;
+  logic [RAY_ID_BITS-1:0]            pick_ray;
+  logic                              pick_miss;
+  logic [TAG_BITS-1:0]               pick_tag;
+  logic [FIX_BITS-1:0]               pick_distance;
+  logic [3*COORD_BITS-1:0]           pick_voxel;
+  logic [511:0]                      pick_mask;
+  logic [VALUE_BITS-1:0]             pick_value_base;
   logic                              hit_in_valid;
   logic                              hit_in_ready;
   logic [RAY_ID_BITS-1:0]            hit_in_ray;
@@ -937,49 +946,78 @@ module vtu_slice
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      source_grant[s] = source_found && hit_in_ready && source_pick == SOURCE_BITS'(s);
+      source_grant[s] = source_found && stage_load && source_pick == SOURCE_BITS'(s);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       source_pointer <= '0;
-    end else if (source_found && hit_in_ready) begin
+    end else if (source_found && stage_load) begin
       source_pointer <= source_pick + SOURCE_BITS'(1);
     end
   end
 
   // Gather the chosen record's fields
   always_comb begin
-    hit_in_valid      = source_found;
-    hit_in_ray        = lane_ray[0];
-    hit_in_miss       = 1'b1;
-    hit_in_tag        = '0;
-    hit_in_distance   = '0;
-    hit_in_voxel      = '0;
-    hit_in_mask       = '0;
-    hit_in_value_base = '0;
+    pick_ray        = lane_ray[0];
+    pick_miss       = 1'b1;
+    pick_tag        = '0;
+    pick_distance   = '0;
+    pick_voxel      = '0;
+    pick_mask       = '0;
+    pick_value_base = '0;
     for (int l = 0; l < LANES; l++) begin
       if (source_pick == SOURCE_BITS'(l)) begin
-        hit_in_ray        = lane_ray[l];
-        hit_in_miss       = lane_finished_miss[l];
-        hit_in_tag        = lane_tag[l];
-        hit_in_distance   = lane_finished_miss[l] ? lane_t_max[l] : lane_state[l].t;
-        hit_in_voxel      = lane_state[l].voxel;
-        hit_in_mask       = lane_mask[l];
-        hit_in_value_base = lane_value_base[l];
+        pick_ray        = lane_ray[l];
+        pick_miss       = lane_finished_miss[l];
+        pick_tag        = lane_tag[l];
+        pick_distance   = lane_finished_miss[l] ? lane_t_max[l] : lane_state[l].t;
+        pick_voxel      = lane_state[l].voxel;
+        pick_mask       = lane_mask[l];
+        pick_value_base = lane_value_base[l];
       end
     end
     if (source_pick == SOURCE_BITS'(LANES)) begin
-      hit_in_ray      = setup_out_ray;
-      hit_in_tag      = setup_out_const.tag;
-      hit_in_distance = setup_out_const.t_max;
+      pick_ray      = setup_out_ray;
+      pick_tag      = setup_out_const.tag;
+      pick_distance = setup_out_const.t_max;
     end
     if (source_pick == SOURCE_BITS'(LANES + 1)) begin
-      hit_in_ray      = skip_out_ray;
-      hit_in_tag      = side_tag[side_out];
-      hit_in_distance = side_t_max[side_out];
+      pick_ray      = skip_out_ray;
+      pick_tag      = side_tag[side_out];
+      pick_distance = side_t_max[side_out];
     end
+  end
+
+  // Stage the record for the hit unit, freeing its lane or unit
+  // The record register keeps the lane-mask multiplexer out of the hit unit's
+  // first stage, which counts the mask bits in the cycle that it takes them.
+  assign stage_load = !hit_in_valid || hit_in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hit_in_valid <= 1'b0;
+    end else if (stage_load) begin
+      hit_in_valid <= source_found;
+    end
+  end
+
+  vtu_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load && source_found),
+    .test_enable (test_enable),
+    .clk_gated   (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage) begin
+    hit_in_ray        <= pick_ray;
+    hit_in_miss       <= pick_miss;
+    hit_in_tag        <= pick_tag;
+    hit_in_distance   <= pick_distance;
+    hit_in_voxel      <= pick_voxel;
+    hit_in_mask       <= pick_mask;
+    hit_in_value_base <= pick_value_base;
   end
 
   vtu_hit_unit u_hit_unit (

@@ -12,12 +12,14 @@ cell_model="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc
 runs=(
   "engine vtu_dda_engine 0"
   "slice vtu_slice 0"
-  "slice_warm vtu_slice 0 +warm"
+  "slice_fast vtu_slice 0 +fast"
+  "slice_warm vtu_slice 0 +warm +slow +verilator+seed+2"
   "slice_long vtu_slice 0 +long"
-  "slice_long_engines_2 vtu_slice 2 +long"
-  "slice_engines_1 vtu_slice 1"
+  "slice_merge vtu_slice 0 +long +slow"
+  "slice_flush vtu_slice 0 +flush"
   "slice_engines_2 vtu_slice 2"
   "slice_engines_3 vtu_slice 3"
+  "slice_long_engines_2 vtu_slice 2 +long"
 )
 
 passed=0

@@ -102,6 +102,11 @@ module vtu_slice_tb;
   // workload: a cold volume larger than the caches, or a warm corner that fits them
   bit warm;
   bit long_walks;
+  bit fast;
+  bit flush_test;
+  bit flush_request;
+  int send_limit;
+  bit slow;
 
   // Lay out a small tree: one upper node, its lower nodes and their leaves
   task automatic build_volume();
@@ -167,6 +172,39 @@ module vtu_slice_tb;
       leaf_index += lower_count;
     end
     $display("vtu_slice: volume of %0d lower nodes, %0d leaves, %0d active voxels", upper_count, leaf_index, value_base);
+  endtask
+
+  // Compute the records and voxel tests of a range of rays
+  task automatic expect_rays(int first, int last);
+    trace_t result;
+    for (int i = first; i < last; i++) begin
+      result = trace(rays[i]);
+      expected[i] = result.record;
+      expected_steps += longint'(result.steps);
+      hits_expected += int'(result.hit);
+      skips_expected += int'(result.skips_of_8) + int'(result.skips_of_64) + int'(result.skips_of_1024);
+    end
+    $display("vtu_slice: rays %0d to %0d: %0d hits, %0d voxel tests, %0d empty-cell skips expected so far",
+             first, last - 1, hits_expected, expected_steps, skips_expected);
+  endtask
+
+  // Give every leaf a new value base and a dense new mask, keeping the tree
+  // A leaf left in the cache from before then gives wrong records.
+  task automatic rewrite_leaves();
+    logic [35:0] address;
+    logic [127:0] word;
+    if (memory.first(address)) begin
+      do begin
+        if (address >= LEAF_AREA) begin
+          if ((address - LEAF_AREA) % 5 == 0) begin
+            memory[address] = 128'($urandom_range(0, 500000));
+          end else begin
+            for (int i = 0; i < 128; i++) word[i] = ($urandom_range(0, 999) < 300);
+            memory[address] = word;
+          end
+        end
+      end while (memory.next(address));
+    end
   endtask
 
   // Draw a ray through or near the populated corner
@@ -271,6 +309,10 @@ module vtu_slice_tb;
     end else begin
       cycle <= cycle + 1;
 
+      // pulse the flush on request
+      flush <= flush_request;
+      flush_request = 1'b0;
+
       // count voxel tests, also over the middle three fifths of the records
       counted_steps += longint'(steps);
       if (received >= RAYS / 5 && received < RAYS * 4 / 5) begin
@@ -282,7 +324,7 @@ module vtu_slice_tb;
       // send rays against credits, after the first cycles
       if (ray_in_credit) ray_credits++;
       ray_in_valid <= 1'b0;
-      if (cycle > 4 && sent < RAYS && ray_credits > 0 && $urandom_range(0, 3) != 0) begin
+      if (cycle > 4 && sent < send_limit && ray_credits > 0 && $urandom_range(0, 3) != 0) begin
         ray_in_valid <= 1'b1;
         ray_in_data <= rays[sent];
         sent++;
@@ -306,7 +348,7 @@ module vtu_slice_tb;
         end
         received++;
         last_progress = cycle;
-        late_hit_credits.push_back(cycle + $urandom_range(1, 6));
+        late_hit_credits.push_back(cycle + (fast ? 1 : $urandom_range(1, 6)));
       end
       if (late_hit_credits.size() > 0 && late_hit_credits[0] <= cycle) begin
         void'(late_hit_credits.pop_front());
@@ -317,7 +359,7 @@ module vtu_slice_tb;
       if (desc_req_valid) begin
         answer_t answer;
         answer = descend(desc_req_ray, desc_req_voxel);
-        answer.ready_at = cycle + $urandom_range(4, 9);
+        answer.ready_at = cycle + (fast ? $urandom_range(0, 2) : $urandom_range(4, 9));
         if (answers.size() > 0 && answer.ready_at < answers[$].ready_at) answer.ready_at = answers[$].ready_at;
         answers.push_back(answer);
         desc_outstanding++;
@@ -342,13 +384,13 @@ module vtu_slice_tb;
       miss_req_credit <= 1'b0;
       if (miss_req_valid) begin
         fill_t fill;
-        fill.ready_at = cycle + $urandom_range(6, 30);
+        fill.ready_at = cycle + (fast ? $urandom_range(0, 3) : slow ? $urandom_range(40, 120) : $urandom_range(6, 30));
         fill.leaf = miss_req_leaf;
         fill.slot = miss_req_slot;
         fill.node = miss_req_node;
         fill.next_word = 0;
         fills.push_back(fill);
-        late_miss_credits.push_back(cycle + $urandom_range(1, 8));
+        late_miss_credits.push_back(cycle + (fast ? 1 : $urandom_range(1, 8)));
       end
       if (late_miss_credits.size() > 0 && late_miss_credits[0] <= cycle) begin
         void'(late_miss_credits.pop_front());
@@ -356,7 +398,7 @@ module vtu_slice_tb;
       end
       if (fill_credit) fill_credits++;
       fill_valid <= 1'b0;
-      if (fills.size() > 0 && fill_credits > 0 && $urandom_range(0, 4) != 0) begin
+      if (fills.size() > 0 && fill_credits > 0 && (fast || $urandom_range(0, 4) != 0)) begin
         int pick;
         pick = (fills.size() > 1 && $urandom_range(0, 1) == 1) ? 1 : 0;
         if (fills[pick].ready_at > cycle) pick = 0;
@@ -375,7 +417,6 @@ module vtu_slice_tb;
   end
 
   initial begin
-    trace_t result;
     failures = 0;
     sent = 0;
     received = 0;
@@ -408,25 +449,44 @@ module vtu_slice_tb;
     fill_word = '0;
     fill_data = '0;
     long_walks = $test$plusargs("long");
+    fast = $test$plusargs("fast");
+    slow = $test$plusargs("slow");
     warm = long_walks || $test$plusargs("warm");
+    flush_test = $test$plusargs("flush");
+    flush_request = 1'b0;
+    send_limit = flush_test ? RAYS / 2 : RAYS;
     build_volume();
     for (int i = 0; i < RAYS; i++) begin
       rays[i] = draw_ray(i);
-      result = trace(rays[i]);
-      expected[i] = result.record;
-      expected_steps += longint'(result.steps);
-      hits_expected += int'(result.hit);
-      skips_expected += int'(result.skips_of_8) + int'(result.skips_of_64) + int'(result.skips_of_1024);
       returned[i] = 1'b0;
     end
-    $display("vtu_slice: %0d rays, %0d hits, %0d voxel tests, %0d empty-cell skips expected",
-             RAYS, hits_expected, expected_steps, skips_expected);
+
+    // Repeat the first half backwards after a flush, so the new rays meet the
+    // leaves that the last old rays left in the cache
+    if (flush_test) begin
+      for (int i = RAYS / 2; i < RAYS; i++) begin
+        rays[i] = rays[RAYS - 1 - i];
+        rays[i][15:0] = 16'(i);
+      end
+    end
+    expect_rays(0, send_limit);
 
     // Hold the reset for 8 cycles, then run until every record is back
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     while (received < RAYS) begin
       @(posedge clk);
+
+      // Flush an idle slice halfway, then walk the rest through a new volume
+      if (flush_test && send_limit < RAYS && received == send_limit && !busy) begin
+        repeat (4) @(posedge clk);
+        flush_request = 1'b1;
+        repeat (4) @(posedge clk);
+        $display("vtu_slice: flushed at cycle %0d, new leaves for the other %0d rays", cycle, RAYS - send_limit);
+        rewrite_leaves();
+        expect_rays(send_limit, RAYS);
+        send_limit = RAYS;
+      end
       if (cycle % 20000 == 19999) $display("vtu_slice: cycle %0d, %0d rays sent, %0d records back", cycle + 1, sent, received);
       if (cycle - last_progress > STALL_LIMIT) begin
         $display("FAIL cycle %0d: no record for %0d cycles, %0d of %0d back", cycle, STALL_LIMIT, received, RAYS);
