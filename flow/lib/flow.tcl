@@ -1,0 +1,177 @@
+# Flow library
+
+source flow/lib/asap7.tcl
+set block $::env(BLOCK)
+source flow/$block/setup.tcl
+set out $::env(BUILD)/$block
+if {![info exists hardened_blocks]} {
+  set hardened_blocks {}
+}
+set_thread_count $::env(THREADS)
+
+# Stop on a constraint that matches nothing
+# OpenSTA only warns when a get_* query finds no object, and a constraint on
+# nothing would pass unseen, so that warning is raised as an error here.
+if {[info commands ::sta::sta_warn_plain] eq ""} {
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    if {[string match "*not found*" $message]} {
+      utl::error FLW 101 "constraint matches nothing: $message"
+    }
+    ::sta::sta_warn_plain $id $message
+  }
+}
+
+# Read the kit's views for the slow corner, or for several
+# A hardened block named in the level's hardened_blocks brings its own views,
+# written beside its database as views/NAME_CORNER.lib and views/NAME.lef.
+proc read_views {{corners {slow}}} {
+  source $::platform_dir/liberty_suppressions.tcl
+  set liberty_corner [dict create slow SS typical TT fast FF]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach file [concat [cell_liberty [dict get $liberty_corner $corner] $::vt] $::macro_liberty] {
+      read_liberty {*}$corner_args $file
+    }
+    foreach name $::hardened_blocks {
+      read_liberty {*}$corner_args $::env(BUILD)/$name/views/${name}_$corner.lib
+    }
+  }
+}
+
+# Open the output of an earlier stage, with its constraints and wire model
+proc open_stage {stage {corners {slow}} {mode func}} {
+  read_views $corners
+  if {$stage eq "synth"} {
+    read_lef $::tech_lef
+    foreach lef [concat [cell_lef $::vt] $::macro_lef] {
+      read_lef $lef
+    }
+    foreach name $::hardened_blocks {
+      read_lef $::env(BUILD)/$name/views/$name.lef
+    }
+    read_verilog $::out/synth.v
+    link_design $::design
+  } else {
+    read_db $::out/$stage.odb
+  }
+  read_sdc [set ::sdc_$mode]
+  source $::platform_dir/setRC.tcl
+}
+
+# Stop on an unconstrained endpoint, a missing clock or delay, or a loop
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    utl::error FLW 103 "the constraints leave paths untimed"
+  }
+  puts "flow: check_setup clean"
+}
+
+# Save a stage
+proc save_stage {stage} {
+  write_db $::out/$stage.odb
+  puts "flow: wrote $::out/$stage.odb"
+}
+
+# Find macros by master and instance name, and insist on their count
+proc find_macros {master pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  set found [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  puts "flow: $master $pattern: [join [lmap inst $found { $inst getName }] {, }]"
+  if {[llength $found] != $count} {
+    utl::error FLW 102 "expected $count $master matching $pattern, found [llength $found]"
+  }
+  return $found
+}
+
+# Stop on a macro outside the core, off the site and row grid or overlapping another
+proc check_macros {insts} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [ord::microns_to_dbu $::site_width]
+  set row [ord::microns_to_dbu $::row_height]
+  set faults {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $row} {
+      lappend faults "$name is off the site and row grid"
+    }
+    foreach other $insts {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "flow: illegal macro: $fault"
+  }
+  if {[llength $faults]} {
+    utl::error FLW 104 "[llength $faults] macro faults"
+  }
+  puts "flow: [llength $insts] macros inside the core, on grid, apart"
+}
+
+# Place ports in order along one die edge on a horizontal layer
+proc place_edge_pins {ports edge y_start pitch layer} {
+  set die [[ord::get_db_block] getDieArea]
+  set x [ord::dbu_to_microns [expr {$edge eq "east" ? [$die xMax] : [$die xMin]}]]
+  set y $y_start
+  foreach port $ports {
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.192 0.024} -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+  return $y
+}
+
+# List a block's ports by name pattern, buses in bit order
+proc ports_matching {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Report timing, area and the Vt share of a stage
+proc report_stage {stage} {
+  set report $::out/$stage.rpt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_tns >> $report
+  report_wns >> $report
+  report_design_area >> $report
+  set counts [dict create L 0 R 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> tag]} {
+      dict incr counts $tag
+      incr total
+    }
+  }
+  set channel [open $report a]
+  dict for {tag count} $counts {
+    puts $channel [format "cells %-3s %7d %5.1f%%" $tag $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+  close $channel
+  puts "flow: $stage: WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, SLVT [dict get $counts SL] of $total cells"
+}

@@ -1,0 +1,45 @@
+# Abstract and timing views
+
+source flow/lib/flow.tcl
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+set views $out/views
+file mkdir $views
+
+# Read one corner's Liberty
+# With several corners loaded, every view gets the slow clock-to-output, which
+# hides hold misses at the next level up, so each corner has a session.
+read_views $corner
+read_db $out/$stage.odb
+
+# Read the functional constraints without port drivers
+# write_timing_model counts an input's driving cell into every arc, so
+# set_driving_cell is skipped here and the next level up drives the pins.
+set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
+rename ::set_driving_cell ::set_driving_cell_kept
+proc ::set_driving_cell {args} {}
+read_sdc $sdc_func
+rename ::set_driving_cell {}
+rename ::set_driving_cell_kept ::set_driving_cell
+
+# Free the test controls, so that the model has the scan arcs as well
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Take wires from the extraction, or estimate them from placement
+source $platform_dir/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Write the timing model of this corner
+set liberty $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+puts "flow: wrote $liberty"
+
+# Write the abstract once, with the slow corner
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  puts "flow: wrote $views/$design.lef"
+}

@@ -1,0 +1,41 @@
+# Top setup
+
+set design vtu
+set vt {L R}
+
+# synthesis
+set clock_period_ps 1176
+set synth_blackboxes {vtu_slice}
+
+# hardened slice views, written from the slice's own database
+set slice_views $::env(BUILD)/vtu_slice/views
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views $::env(SLICE_VIEWS)
+}
+lappend macro_lef $slice_views/vtu_slice.lef
+
+# floorplan
+set core_margin 1.08
+set spine_width 80.0
+set corridor_height 30.0
+set channel_height 12.0
+set max_layer M7
+set macro_halo 2.16
+
+# slices: instance, orientation, quadrant
+set slice_places {
+  {u_slice_nw R0   west north}
+  {u_slice_sw MX   west south}
+  {u_slice_ne MY   east north}
+  {u_slice_se R180 east south}
+}
+
+# placement
+# first registers of the ray and hit paths, which stand beside the west pins
+set west_registers {u_ray_port.input_* u_ray_port.skid_* ray_ready_reg hit_valid_reg hit_data*_reg}
+set west_depth 30.0
+set place_density 0.55
+
+# constraints
+set sdc_func constraints/vtu/func.sdc
+set sdc_shift constraints/vtu/shift.sdc

@@ -1,0 +1,81 @@
+# Slice floorplan
+
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+open_stage synth
+
+# Size the die and its core
+set core_top [expr {$die_height - $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# Swap in scan flops
+swap_scan_flops
+
+# Stand the SRAM columns against the north edge, from the far edge eastward,
+# each SRAM on the row grid
+# The strip left free along the south edge carries fill and descent traffic
+# past the columns, beside the pins that serve it. The kit's SRAM pins lie on
+# its west edge, so MY turns them east.
+set x $core_margin
+set srams {}
+set column_edges {}
+set column_bottoms {}
+foreach column $sram_columns {
+  lassign $column pattern master count facing space
+  set x [expr {$x + $space}]
+  lappend column_edges $x
+  set master_view [[ord::get_db] findMaster $master]
+  set width [expr {ceil([ord::dbu_to_microns [$master_view getWidth]] / $site_width) * $site_width}]
+  set height [ord::dbu_to_microns [$master_view getHeight]]
+  set pitch [expr {ceil($height / $row_height) * $row_height}]
+  set rows [expr {floor(($core_top - ($count - 1) * $pitch - $height - $core_margin) / $row_height)}]
+  set y [expr {$core_margin + $rows * $row_height}]
+  lappend column_bottoms $y
+  foreach inst [find_macros $master $pattern $count] {
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
+      -orientation [dict get {west R0 east MY} $facing] -exact
+    $inst setPlacementStatus FIRM
+    lappend srams $inst
+    set y [expr {$y + $pitch}]
+  }
+  set x [expr {$x + $width}]
+}
+check_macros $srams
+
+# Hold the strip under the lower-node and ray columns to 20% cells
+# Every route between the engines and the east half that does not climb to M6
+# over the SRAMs passes here, and a full strip overflowed in global routing.
+set strip_top [tcl::mathfunc::min {*}[lrange $column_bottoms 1 end]]
+create_blockage -region [list [expr {[lindex $column_edges 1] - 4.32}] $core_margin [expr {$x + 4.32}] $strip_top] \
+  -max_density 20
+
+# Keep cells clear of the SRAMs, and insert taps every 25 um
+# Rows shorter than 14 um beside a macro would get no tap, so none are kept.
+set tap TAPCELL_ASAP7_75t_[lindex $vt 0]
+tapcell -distance 25 -tapcell_master $tap -endcap_master $tap \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# Place the pins on the spine-facing edge, by interface from south to north
+# Descent, miss and fill sit at the south end, which every placement of the
+# slice turns toward the die's centre line and the upper-node SRAMs.
+suppress_message PPL 70
+set pin_pitch 0.144
+set interface_gap 0.96
+set y 2.028
+foreach patterns {
+  {desc_req_* desc_rsp_*}
+  {miss_req_*}
+  {fill_*}
+  {flush busy steps* rst_n clk scan_en test_mode scan_in* scan_out*}
+  {hit_out_*}
+  {ray_in_*}
+} {
+  set y [expr {[place_edge_pins [ports_matching {*}$patterns] $pin_edge $y $pin_pitch M4] + $interface_gap}]
+}
+puts "flow: pins end at y = [format %.3f $y] um of $die_height"
+
+save_stage floorplan
