@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 35 ps setup uncertainty, scan flops and clock gates in, ideal clocks and placement parasitics, against 1,176 ps. Overflow is the total of the global route on the placed database. Hold, DRC and routed figures appear once the clock tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - S1
+     - ``vtu_slice``, ENGINES = 2
+     - working tree of 20:30, before b8707d3
+     - placement
+     - -262.6
+     - -447,120
+     - not run
+     - not recorded
+     - not run
+     - 85,115 (synthesis)
+     - 18,874 (synthesis, with SRAMs)
+     - `slice_place_s1.rst`_
+   * - E
+     - ``vtu_slice`` at ENGINES = 1, 2, 3
+     - working tree of 20:50
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 72,471 / 85,115 / 97,230
+     - 17,315 / 18,874 / 20,432
+     - `engines.rst`_
+   * - S2
+     - ``vtu_slice``, ENGINES = 1
+     - working tree of 21:48, between b8707d3 and 6cd8faf
+     - placement and global route
+     - -17.1
+     - -18.5
+     - not run
+     - 687
+     - not run
+     - 77,240 (synthesis), 78,642 placed
+     - 19,688 placed cells with SRAMs, 56% of 34,978
+     - `slice_place_s2.rst`_
+   * - T1
+     - ``vtu``
+     - working tree of 21:36, between 6af28f2 and b8707d3
+     - placement and global route
+     - -54.3
+     - -1,202
+     - not run
+     - 1,047
+     - not run
+     - 30,810 (synthesis)
+     - 154,974 with slices, 56% of 279,678
+     - `top_place_t1.rst`_
+
+.. _slice_place_s1.rst: slice_place_s1.rst
+.. _engines.rst: engines.rst
+.. _slice_place_s2.rst: slice_place_s2.rst
+.. _top_place_t1.rst: top_place_t1.rst
