@@ -56,6 +56,9 @@ $(BUILD)/%/pdn.inputs: $(BUILD)/%/floorplan.odb FORCE
 $(BUILD)/%/place.inputs: $(BUILD)/%/pdn.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/$*/setup.tcl flow/$*/place.tcl constraints/$*/func.sdc)
 
+# Top level and the slice's views
+include flow/vtu/vtu.mk
+
 # Synthesize
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	@start=$$SECONDS; \

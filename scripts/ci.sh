@@ -51,7 +51,7 @@ grep -E '^(flow|check_floorplan|test|scan|synth):' build/ci/slice-flow.log | tai
 # Judge each level's constraints early
 signoff_check slice-early signoff/vtu_slice.toml --early build/vtu_slice/global_place.odb --out build/signoff/ci-slice-early -j 4
 record slice-early $?
-make THREADS=4 LEVEL=vtu synth > build/ci/top-synth.log 2>&1
+make THREADS=4 vtu-synth > build/ci/top-synth.log 2>&1
 record top-synth $?
 signoff_check top-early signoff/vtu.toml --early build/vtu/synth.v --out build/signoff/ci-top-early -j 4
 record top-early $?
