@@ -75,14 +75,19 @@ module vtu_counters
   assign increment[FETCHES] = 48'd1;
 
   // Count from the end of the core reset
-  // The gate opens during reset so that each counter clears.
+  // The gate opens during reset so that each counter clears. The cycle
+  // counter loads every cycle, so it takes the core clock without a gate.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    vtu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (count_enable[index] | ~rst_n),
-      .test_enable (test_enable),
-      .clk_gated   (clk_count[index])
-    );
+    if (index == CYCLES) begin : g_free
+      assign clk_count[index] = clk;
+    end else begin : g_gated
+      vtu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (count_enable[index] | ~rst_n),
+        .test_enable (test_enable),
+        .clk_gated   (clk_count[index])
+      );
+    end
 
     logic [47:0] stored;
 
