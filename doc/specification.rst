@@ -376,7 +376,7 @@ Node fetch has little room inside, so its registers sit at the south pins. Outpu
 Slice ports
 ~~~~~~~~~~~
 
-Every slice port is registered on both sides of the boundary, so each boundary path is register to register and the budget is simple. The slice is budgeted by one set of constraints that holds in all four placements: every input and every output has an external delay of 50% of ``clk`` (588 ps). Inside the slice this leaves (588 − 71) ÷ 1.05 = 492 ps from an input pin to its register and (588 − 130) ÷ 1.05 = 436 ps from a register to an output pin. The top's side of each path gets the same split, so a boundary path has 436 + 492 = 928 ps, the 930 ps above. The mirrored placements keep every slice's pins next to the spine, so the same split fits each of them, and the flat timing run across both levels confirms it.
+Every slice port is registered on both sides of the boundary, so each boundary path is register to register and the budget is simple. Of the 930 ps that such a path has for logic and wire, the top's side takes 600 ps, because its wiring may run along the spine to the farthest pin, and the slice's side takes 330 ps, because the slice's register stands beside its pin. The slice is budgeted by one set of constraints that holds in all four placements: every input has an external delay of 695 ps (95 ps of clock to output and the top's 600 ps), and every output one of 636 ps (the top's 600 ps and 36 ps of setup). The mirrored placements keep every slice's pins next to the spine, so the same split fits each of them. The flat timing run across both levels is to confirm it; it has not been run yet.
 
 Power
 -----
