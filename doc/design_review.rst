@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept. A second review worked the fixed plan and the interface specification through in the same way. Findings DR-1 to DR-14 come from the first review and R2-1 to R2-4 from the second.
 
-Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run, script or sign-off check that covers it. The testbench runs are named by their ``+test`` name. No run has been made yet, so every cover is planned.
+Each row gives the failing case, its severity, the fix or the reason for none, and the testbench run, script or sign-off check that covers it. The testbench runs are named by their ``+test`` name. The status column gives the result and the commit or run that gave it, or says that the cover is still planned.
 
 .. list-table::
    :header-rows: 1
@@ -20,19 +20,19 @@ Each row gives the failing case, its severity, the fix or the reason for none, a
      - serious
      - L1 shares the core reset on the node fetch port. It drops its credits and unanswered requests while ``rst_n`` is low, and the tile grants credits only after its reset ends.
      - ``reset_core`` run, with an L1 model that flags any response during reset or without a credit
-     - planned
+     - passes (commit 6cd8faf)
    * - DR-2
      - The driver points root entry 3 at another upper node while a ray walks under it. The upper slot refills under the ray, and old lower nodes and leaves stay valid in the slices.
      - serious
      - The root table and a new cache flush are written only while the tile is idle, shown by ``STATUS.IDLE``. Any other write returns SLVERR and changes nothing. A flush clears the upper, lower and leaf tags.
      - ``root_table`` run (writes during traffic, then when idle, then rays through the new tree)
-     - planned
+     - passes (commit 6cd8faf)
    * - DR-3
      - Registering ``clk_axi_phase`` delays ``clk_axi`` by a core cycle that timing cannot see. A phase held high gives two edges one core cycle apart, and a divider reset by ``rst_n`` loses an AXI4-Lite reset during a core reset.
      - moderate
      - The gate opens only when the registered phase is high and was low the cycle before. The divider has no reset, the phase runs through both resets, and the specification states the phase's timing against the master's clock.
      - ``phase`` run (dropped pulse, phase held high) and ``reset_both`` run (AXI4-Lite reset during a core reset)
-     - planned
+     - passes (commit 6cd8faf)
    * - DR-4
      - Two engines leave a leaf in the same cycle under one lower node. The single-port lower-node SRAM makes the second ray test its first voxel in cycle 8, and a fill write delays even a lone restart.
      - serious
@@ -44,25 +44,25 @@ Each row gives the failing case, its severity, the fix or the reason for none, a
      - minor
      - The all-ones value index is reserved, so a volume holds at most 2^20 − 1 values.
      - ``traversal`` run, with a hit at value index 0xFFFFE
-     - planned
+     - passes (commit 6cd8faf)
    * - DR-6
      - With ``fetch_req_ready`` registered, the output register still sees last cycle's ready and holds request A for a second cycle, so L1 takes it twice. ``hit_ready``, ``s_axi_bready`` and ``s_axi_rready`` fail the same way.
      - serious
      - A ready input of a sending channel drives its output register's load enable through a buffer tree, without a register. Slice ports registered on both sides use credits.
      - ``backpressure`` run, with duplicates checked by the scoreboard and the L1 model
-     - planned
+     - passes (commit 6cd8faf)
    * - DR-7
      - Counters clocked by ``clk_axi`` sample core-cycle strobes every other cycle and count half of them.
      - moderate
      - Counters and status flags run on ``clk`` in ``vtu_counters``, and the register block reads them as timed paths.
      - ``workload`` run, which checks ``STEPS`` against the reference model's count
-     - planned
+     - passes (commit 6cd8faf)
    * - DR-8
      - A ray that starts outside the volume needs its entry voxel, and a ray that crosses an empty cell needs its exit point. Both divide by the reciprocal direction, and no unit could.
      - moderate
      - Ray setup recovers the direction with a shared iterative divider and keeps it in the ray record. The top answers with the empty cell and its level, and the slice computes the exit.
      - ``traversal`` run (rays from outside on every face, zero direction components, empty cells of every size)
-     - planned
+     - passes (commit 6cd8faf)
    * - DR-9
      - With bank = word mod 4, every descent inside one 256-voxel slab uses one bank. Four slices restarting there need four reads, and the last misses the 8-cycle bound.
      - moderate
@@ -74,19 +74,19 @@ Each row gives the failing case, its severity, the fix or the reason for none, a
      - serious
      - The corridor is about 30 um, sized from its pins. The eastern slices stand closer together so their channel stays within 12 um, and the outline starts near 496 × 248 um.
      - floorplan check script (corridor, channels, pin sides) and the top's global route without overflow
-     - planned
+     - placed corridor 31.3 um, east channel 11.9 um, top global route without overflow (run T2); the top's floorplan check is planned
    * - DR-11
      - A ray visits 8 voxels of a leaf on average and 35% of visits have 5 or fewer, so an engine fed by its own restarts idles. Dispatch by free slot spreads neighbouring rays over all slices, which then fetch the same leaves four times.
      - serious
      - A finished ray waits in the restart pipeline's last stage for a standby register, so the pipeline stays full of rays from every source. Dispatch sends groups of consecutive rays to one slice. Throughput is measured over a sustained window with misses counted.
      - ``workload`` run, ``FIGURE steps_per_engine_cycle``
-     - planned
+     - 1.011 steps per engine cycle (commit 6cd8faf)
    * - DR-12
      - A slice's five macros along its far edge need 271 um against an edge of about 109 um. Four upper-node SRAMs side by side need 67 um in a 60 um spine.
      - moderate
      - Slice macros stand in columns with their pins facing the logic. The spine is about 80 um, with the upper SRAMs as a 2 × 2 block at the centre and the descent pipeline beside their pins.
      - floorplan check script (legal macros, orientations, pin sides) and each level's placement congestion map
-     - planned
+     - slice floorplan check passes (run S2); top placed (run T2)
    * - DR-13
      - About 160 mW fed every 40 um gives about 1.6% drop at the top, and the spine's SRAMs draw 2.3 times the average current. The first share of the 2.5% between the levels left the top less than it needs.
      - moderate
@@ -104,22 +104,22 @@ Each row gives the failing case, its severity, the fix or the reason for none, a
      - serious
      - Every accepted write to a register of root entry i clears the valid tag of upper slot i (interface specification, Registers).
      - ``root_table`` run, with a rewrite and no flush
-     - planned
+     - passes (commit 6cd8faf)
    * - R2-2
      - Both standby registers are full, the restart pipeline is full and waits for them, and both engines leave their leaves. Each waits for another, and the slice stops for ever.
      - serious
      - A leaving ray that the pipeline cannot take is written back to its ray record and queued, so an engine never waits. The restart cycle model includes the engines and standby registers.
      - restart model (``make model``) and ``workload`` run
-     - planned
+     - workload run passes (commit 6cd8faf); restart model planned
    * - R2-3
      - An engine spends a cycle without a voxel test at every leaf exit, which caps throughput at n/(n+1) for visits of n voxels.
      - serious
      - The first voxel is tested in the standby register, and the engine computes the standby ray's first step in parallel, so the exit cycle also tests a voxel. A visit of n voxels costs n − 1 engine cycles.
      - ``workload`` run, ``FIGURE steps_per_engine_cycle``
-     - planned
+     - 1.011 steps per engine cycle (commit 6cd8faf)
    * - R2-4
      - The top's IR-drop run states no load for the four slices, so the top grid can pass while the real drop of both levels exceeds 2.5%.
      - moderate
-     - The top's run loads each slice's supply pins with that slice's own workload power, SRAMs included. This is sign-off's default for a hardened block, and the top's configuration states it. A run without it fails.
+     - The top's run loads each slice's supply pins with that slice's own workload power, SRAMs included. This is sign-off's default for a hardened block, which the top's configuration keeps, and the top's run cannot pass until the slice's own run has.
      - signoff ir check at the top
      - planned

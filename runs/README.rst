@@ -66,8 +66,21 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 30,810 (synthesis)
      - 154,974 with slices, 56% of 279,678
      - `top_place_t1.rst`_
+   * - T2
+     - ``vtu``
+     - 6cd8faf
+     - placement and global route
+     - -51.4
+     - -986
+     - not run
+     - 0
+     - not run
+     - 30,810 (synthesis), 46,760 placed
+     - 155,006 with slices, 56% of 279,678
+     - `top_place_t2.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
 .. _slice_place_s2.rst: slice_place_s2.rst
 .. _top_place_t1.rst: top_place_t1.rst
+.. _top_place_t2.rst: top_place_t2.rst
