@@ -78,9 +78,22 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 30,810 (synthesis), 46,760 placed
      - 155,006 with slices, 56% of 279,678
      - `top_place_t2.rst`_
+   * - S3
+     - ``vtu_slice``, ENGINES = 1
+     - 6cd8faf
+     - placement and global route
+     - -39.8
+     - -2,269
+     - not run
+     - 291
+     - not run
+     - 77,240 (synthesis), 82,121 placed
+     - 19,711 placed cells with SRAMs, 56% of 34,978
+     - `slice_place_s3.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
 .. _slice_place_s2.rst: slice_place_s2.rst
 .. _top_place_t1.rst: top_place_t1.rst
 .. _top_place_t2.rst: top_place_t2.rst
+.. _slice_place_s3.rst: slice_place_s3.rst

@@ -15,6 +15,13 @@ buffer_ports
 set timing_driven [expr {[info exists ::env(CI_FLOW)] ? {} : {-timing_driven}}]
 global_placement {*}$timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Lift the density limits, which the detailed placer would read as walls
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Give each constant input a tie cell of its own, beside its load
 foreach tie {TIELOx1 TIEHIx1} {
   repair_tie_fanout [get_lib_pins */${tie}_ASAP7_75t_[lindex $vt 0]/[string index $tie 3]]

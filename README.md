@@ -10,14 +10,14 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, no negative slack at sign-off | placed, before the clock tree: slice WNS -17.1 ps, TNS -18.5 ps; top WNS -51.4 ps, TNS -986 ps | S2 and T2 (`runs/`), flow of 8c46409 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, no negative slack at sign-off | placed, before the clock tree: slice WNS -39.8 ps, TNS -2,269 ps; top WNS -51.4 ps, TNS -986 ps | S3 and T2 (`runs/`), flow of 8c46409 |
 | hold at FF | no negative slack | not run yet | |
 | throughput | at least 1.0 voxel test per engine per cycle | 1.0108 (`FIGURE steps_per_engine_cycle`, workload run) | signoff bench on 6cd8faf |
 | engines per slice | 1 to 3, plan 2 | 1, chosen by trial synthesis | `runs/engines.rst` |
 | slice cells | plan 26,000, specification limit 52,000 | 77,240 after synthesis | S2 |
 | top cells | plan 16,000, specification limit 32,000 | 30,810 after synthesis | T2 |
 | SLVT share | at most 28% at each level | 0% at both levels (synthesis) | S2, T2 |
-| slice start utilization | 54% | 56% after placement | S2 |
+| slice start utilization | 54% | 56% after placement | S3 |
 | outline | 2:1 rectangle | 747.9 x 374.0 um; corridor 31.3 um, east channel 11.9 um | T2 |
 | routing layers | slice to M6, top to M7, M8 and M9 for power | slice signals and pins to M6 (floorplan check) | S2 |
 | static IR drop | 2.0% top, 0.5% slice | not run yet | |
@@ -31,7 +31,7 @@ Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGIN
 
 Open:
 - the mutant score at the top (21 of 30), listed in `signoff/pending`;
-- the global-route overflow of the placed slice (687; the top's is 0 in run T2), which must be cleared before detailed routing;
+- the global-route overflow of the placed slice (291 in run S3; the top's is 0 in run T2), which must be cleared before detailed routing;
 - the outline: the slice is 332.6 x 108 um, which leaves empty bands along the top's north and south edges; a slice near 260 x 135 um gives a die near 600 x 300 um, and the outline is fixed at RTL freeze;
 - scan stitching, clock trees, routing, GDS, hand-off views, flat timing and the whole `signoff run` at both levels;
 - the Murphi models of the fill and replay protocol (`models/`), which are not yet part of any landed run.
