@@ -10,7 +10,7 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, no negative slack at sign-off | placed, before the clock tree: slice WNS -39.8 ps, TNS -2,269 ps; top WNS -51.4 ps, TNS -986 ps | S3 and T2 (`runs/`), flow of 8c46409 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, no negative slack at sign-off | placed, before the clock tree: slice WNS -39.8 ps, TNS -2,269 ps; top WNS -51.4 ps, TNS -986 ps | S3 and T2 (`runs/`), flow of 5253f2a |
 | hold at FF | no negative slack | not run yet | |
 | throughput | at least 1.0 voxel test per engine per cycle | 1.0108 (`FIGURE steps_per_engine_cycle`, workload run) | signoff bench on 6cd8faf |
 | engines per slice | 1 to 3, plan 2 | 1, chosen by trial synthesis | `runs/engines.rst` |
