@@ -110,7 +110,7 @@ Each row gives the failing case, its severity, the fix or the reason for none, a
      - serious
      - A leaving ray that the pipeline cannot take is written back to its ray record and queued, so an engine never waits. The restart cycle model includes the engines and standby registers.
      - restart model (``make model``) and ``workload`` run
-     - workload run passes (commit 6cd8faf); restart model planned
+     - workload run passes (commit 6cd8faf); restart model passes from 972 full start states (make model)
    * - R2-3
      - An engine spends a cycle without a voxel test at every leaf exit, which caps throughput at n/(n+1) for visits of n voxels.
      - serious

@@ -236,7 +236,7 @@ Node fetch
 
 The tile reads memory only through this port. A request is one 128-bit word at ``fetch_req_addr``, a byte address whose bits 3:0 are 0. L1 returns one response for each request, in request order, on ``fetch_rsp_valid`` and ``fetch_rsp_data``, at most one in each cycle. L1 sends a response only while it holds a credit, and each response uses one. The tile returns a credit by raising ``fetch_rsp_credit`` for one cycle, once for each entry of its response buffer that has drained. After a core reset the tile grants its 8 credits, one in each cycle, starting within 4 cycles after ``rst_n`` rises.
 
-L1 shares the core reset on this port. While ``rst_n`` is low it drops all credits and all requests that it has not answered. A response during reset, or without a credit, is an error of L1.
+L1 shares the core reset on this port. While ``rst_n`` is low it drops all credits and all requests that it has not answered, ignores ``fetch_req_valid`` and ``fetch_rsp_credit`` (which can still change for 3 cycles after ``rst_n`` falls) and sends nothing. It counts credits from the first cycle after ``rst_n`` rises. A fill in flight at the reset is lost and is not resumed. A response during reset, or without a credit, is an error of L1.
 
 ``fetch_req_ready`` is used without a register, so a request is sent exactly once. Only upper-node, lower-node and leaf words are ever read.
 
