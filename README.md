@@ -27,14 +27,13 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGINES` = 1, the self-checking testbench and its reference model, the constraints of both levels in modes `func` and `shift`, the project's own Tcl flow through placement, and the CI checks below.
+Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGINES` = 1, the self-checking testbench and its reference model, the constraints of both levels in modes `func` and `shift`, the project's own Tcl flow through placement, the Murphi models of the fill and replay protocol and of the restart pipeline (`make model`, all runs and counterexamples pass), and the CI checks below.
 
 Open:
 - the mutant score at the top (21 of 30), listed in `signoff/pending`;
 - the global-route overflow of the placed slice (291 in run S3; the top's is 0 in run T2), which must be cleared before detailed routing;
 - the outline: the slice is 332.6 x 108 um, which leaves empty bands along the top's north and south edges; a slice near 260 x 135 um gives a die near 600 x 300 um, and the outline is fixed at RTL freeze;
 - scan stitching, clock trees, routing, GDS, hand-off views, flat timing and the whole `signoff run` at both levels;
-- the Murphi models of the fill and replay protocol (`models/`), which are not yet part of any landed run.
 
 ## Using the repository
 
@@ -56,4 +55,5 @@ Stages rerun when the content of their inputs changes. Make `build/` a link to a
 - `doc/partition.rst`: the boundary between a slice and the top.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/protocol_models.rst`: the Murphi models, their sizes, results and the rules they forced.
 - `runs/`: the run table and a record of each run that decided something.
