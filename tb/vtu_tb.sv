@@ -198,6 +198,9 @@ module vtu_tb;
   bit race_seen = 1'b0;
   logic [95:0] race_record = '0;
   longint race_counted_steps = 0;
+  bit race_watch = 1'b0;
+  longint race_arrival_edge = -1;
+  longint race_record_edge = -1;
 
   // coverage of the traversal cases
   int tally_hits = 0;
@@ -255,6 +258,8 @@ module vtu_tb;
   longint write_post_cycle = 0;
   longint write_start_cycle = 0;
   longint write_accept_cycle = 0;
+  longint write_handshake_edge = -1;
+  longint write_response_edge = -1;
   logic [11:0] write_address = '0;
   logic [31:0] write_data = '0;
   logic [3:0] write_strobe = '0;
@@ -281,6 +286,8 @@ module vtu_tb;
   bit read_started = 1'b0;
   longint read_post_cycle = 0;
   longint read_start_cycle = 0;
+  longint read_handshake_edge = -1;
+  longint read_response_edge = -1;
   logic [11:0] read_address = '0;
   int ar_wait = 0;
   bit ar_done = 1'b0;
@@ -471,6 +478,8 @@ module vtu_tb;
     last_progress = cycle;
     if (race_active && tag == race_tag)
       race_counted_steps = longint'(result.steps);
+    if (race_watch && tag == race_tag)
+      race_arrival_edge = cycle + 1;
     rays_accepted++;
     if (rst_n) begin
       rays_since_reset++;
@@ -521,6 +530,8 @@ module vtu_tb;
     last_progress = cycle;
     if (rst_n)
       records_since_reset++;
+    if (race_watch && tag == race_tag)
+      race_record_edge = cycle + 1;
     if (race_active && tag == race_tag && !race_seen) begin
       race_seen = 1'b1;
       race_record = record;
@@ -653,6 +664,10 @@ module vtu_tb;
       s_axi_wvalid = 1'b0;
       w_done = 1'b1;
     end
+    if (write_busy && aw_done && w_done && write_handshake_edge < 0)
+      write_handshake_edge = cycle;
+    if (write_busy && s_axi_bvalid && write_response_edge < 0)
+      write_response_edge = cycle;
 
     // judge the response channel
     if (axi_judging) begin
@@ -725,6 +740,10 @@ module vtu_tb;
       s_axi_arvalid = 1'b0;
       ar_done = 1'b1;
     end
+    if (read_busy && ar_done && read_handshake_edge < 0)
+      read_handshake_edge = cycle;
+    if (read_busy && s_axi_rvalid && read_response_edge < 0)
+      read_response_edge = cycle;
 
     // judge the data channel
     if (axi_judging) begin
@@ -818,6 +837,8 @@ module vtu_tb;
     w_done = 1'b0;
     write_started = 1'b0;
     write_aborted = 1'b0;
+    write_handshake_edge = -1;
+    write_response_edge = -1;
     write_post_cycle = cycle;
     write_busy = 1'b1;
     wait (!write_busy);
@@ -837,6 +858,8 @@ module vtu_tb;
     ar_done = 1'b0;
     read_started = 1'b0;
     read_aborted = 1'b0;
+    read_handshake_edge = -1;
+    read_response_edge = -1;
     read_post_cycle = cycle;
     read_busy = 1'b1;
     wait (!read_busy);
@@ -857,6 +880,96 @@ module vtu_tb;
     response = read_response;
     completed = !read_aborted;
   endtask
+
+  // Accesses raced by one ray into an idle tile
+  // A negative offset sends the ray that many cycles before the access starts, any
+  // other offset that many cycles after the master raises the access's first valid.
+  function automatic void watch_race(logic [207:0] ray);
+    race_watch = 1'b1;
+    race_tag = ray[15:0];
+    race_arrival_edge = -1;
+    race_record_edge = -1;
+  endfunction
+
+  task automatic race_write(input int offset, input logic [11:0] address, input logic [31:0] data, input logic [207:0] ray,
+                            output logic [1:0] response, output bit completed);
+    watch_race(ray);
+    if (offset < 0) begin
+      ray_queue.push_back(ray);
+      wait_cycles(-offset - 1);
+      axi_write(address, data, 4'hF, response, completed);
+    end else begin
+      fork
+        axi_write(address, data, 4'hF, response, completed);
+        begin
+          wait (write_busy && write_started);
+          wait (cycle >= write_start_cycle + longint'(offset));
+          ray_queue.push_back(ray);
+        end
+      join
+    end
+  endtask
+
+  task automatic race_read(input int offset, input logic [11:0] address, input logic [207:0] ray, output logic [31:0] data,
+                           output logic [1:0] response, output bit completed);
+    watch_race(ray);
+    if (offset < 0) begin
+      ray_queue.push_back(ray);
+      wait_cycles(-offset - 1);
+      axi_read(address, data, response, completed);
+    end else begin
+      fork
+        axi_read(address, data, response, completed);
+        begin
+          wait (read_busy && read_started);
+          wait (cycle >= read_start_cycle + longint'(offset));
+          ray_queue.push_back(ray);
+        end
+      join
+    end
+  endtask
+
+  // Judge the tile's idle state in a race, in edges of clk: the tile looks at it after
+  // the access's address (and data) arrive and before its response leaves. A ray that
+  // arrived by the first edge and left after the second was in the tile throughout,
+  // and one that arrived at the second edge or later was not there at all.
+  function automatic int race_outcome(string what, longint handshake_edge, longint response_edge);
+    race_watch = 1'b0;
+    if (race_arrival_edge < 0 || handshake_edge < 0 || response_edge < 0) begin
+      fail($sformatf("%s: race not timed (ray at %0d, access at %0d, response at %0d)", what, race_arrival_edge,
+                     handshake_edge, response_edge));
+      return 0;
+    end
+    if (race_arrival_edge <= handshake_edge && (race_record_edge < 0 || race_record_edge > response_edge))
+      return 1;
+    if (race_arrival_edge >= response_edge)
+      return -1;
+    return 0;
+  endfunction
+
+  function automatic void check_race_write(string what, logic [1:0] response);
+    case (race_outcome(what, write_handshake_edge, write_response_edge))
+      1: if (response != SLVERR)
+           fail($sformatf("%s: ray arrived at edge %0d and the write at %0d, yet the write returned %s with the tile busy",
+                          what, race_arrival_edge, write_handshake_edge, response_name(response)));
+      -1: if (response != OKAY)
+           fail($sformatf("%s: ray arrived at edge %0d after the response at %0d, yet the write returned %s with the tile idle",
+                          what, race_arrival_edge, write_response_edge, response_name(response)));
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_race_status(string what, logic [31:0] status, longint handshake_edge, longint response_edge);
+    case (race_outcome(what, handshake_edge, response_edge))
+      1: if (status[0])
+           fail($sformatf("%s: ray arrived at edge %0d and the read at %0d, yet STATUS.IDLE read 1 with the ray in the tile",
+                          what, race_arrival_edge, handshake_edge));
+      -1: if (!status[0])
+           fail($sformatf("%s: ray arrived at edge %0d after the read's data at %0d, yet STATUS.IDLE read 0 with the tile idle",
+                          what, race_arrival_edge, response_edge));
+      default: ;
+    endcase
+  endfunction
 
   // Register access
 
@@ -1038,6 +1151,18 @@ module vtu_tb;
     return 400;
   endfunction
 
+  // new masks and value bases for every reachable leaf but the 0xFFFFE one
+  function automatic void rewrite_leaves();
+    logic [511:0] mask;
+    foreach (leaf_nodes[i]) begin
+      if (leaf_corners[i] != special_corner) begin
+        mask = random_mask(voxel_density());
+        write_leaf(leaf_nodes[i], next_value, mask);
+        next_value = next_value + 20'($countones(mask));
+      end
+    end
+  endfunction
+
   // lower node at corner {z, y, x} over the given leaf cells; density below 0 picks one for each leaf
   function automatic void build_lower(logic [35:0] address, logic [511:0] leaf_cells, logic [35:0] corner, int density,
                                       logic [35:0] leaf_block);
@@ -1168,7 +1293,9 @@ module vtu_tb;
     upper_empty = allocate(64);
     write_node(upper_empty, 64, '0, allocate(0));
 
-    // root table: a shadowed duplicate at entry 9, invalid entries and junk
+    // root table: shadowed duplicates at entries 8 and 9, invalid entries and junk
+    // Entries 10 and 11 win their keys while entries 2 and 3 hold other nodes, so a
+    // match reported under the wrong entry reads the wrong tree.
     for (int i = 0; i < 16; i++) begin
       scene_valid[i] = 1'b0;
       scene_key[i] = 6'(pick(0, 63));
@@ -1179,9 +1306,10 @@ module vtu_tb;
     set_scene_entry(2, 1'b1, 6'd20, upper_other);
     set_scene_entry(3, 1'b0, 6'd63, upper_shadowed);
     set_scene_entry(4, 1'b0, 6'd21, upper_invalid);
-    set_scene_entry(5, 1'b1, 6'd63, upper_far);
-    set_scene_entry(7, 1'b1, 6'd2, upper_empty);
+    set_scene_entry(8, 1'b1, 6'd0, upper_shadowed);
     set_scene_entry(9, 1'b1, 6'd20, upper_shadowed);
+    set_scene_entry(10, 1'b1, 6'd2, upper_empty);
+    set_scene_entry(11, 1'b1, 6'd63, upper_far);
   endfunction
 
   task automatic do_program_traversal_table();
@@ -1412,6 +1540,57 @@ module vtu_tb;
     end
   endfunction
 
+  // Slowest walks across a leaf face: a reciprocal of -2^23 gives the largest tdelta
+  // Each ray starts on the low face of a leaf, hits the next leaf along the axis on
+  // its third voxel or later, and so takes its later steps only from tdelta. The set
+  // is sent twice in the same order, so that the second time the next leaf is cached.
+  logic [207:0] slow_rays [$];
+
+  function automatic void build_slow_rays();
+    logic [207:0] ray;
+    trace_t result;
+    real p [3];
+    int axis;
+    int leaf;
+    slow_rays.delete();
+    for (int attempt = 0; attempt < 20000 && slow_rays.size() < 64; attempt++) begin
+      leaf = pick(0, leaf_corners.size() - 1);
+      axis = (slow_rays.size() < 48) ? 0 : 1 + slow_rays.size() % 2;
+      for (int b = 0; b < 3; b++)
+        p[b] = real'(leaf_corners[leaf][12 * b +: 12]) + ((b == axis) ? 0.5 : 8.0 * uniform());
+      ray = '0;
+      ray[39:16] = 24'(fixed_origin(p[0]));
+      ray[63:40] = 24'(fixed_origin(p[1]));
+      ray[87:64] = 24'(fixed_origin(p[2]));
+      ray[88 + 24 * axis +: 24] = 24'h800000;
+      ray[207:184] = 24'(T_INF);
+      result = trace(ray);
+      if (result.hit && result.leaf_visits == 2 && result.steps >= 4)
+        slow_rays.push_back(ray);
+    end
+    if (slow_rays.size() < 64)
+      fail($sformatf("scene gives only %0d rays for the slowest walks", slow_rays.size()));
+  endfunction
+
+  // a ray along +x from a leaf at an even x position into its neighbour, both under one lower node
+  function automatic logic [207:0] pair_ray();
+    logic [207:0] ray;
+    real p [3];
+    int leaf;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      leaf = pick(0, leaf_corners.size() - 1);
+      if (leaf_corners[leaf][3] == 1'b0) begin
+        for (int b = 0; b < 3; b++)
+          p[b] = real'(leaf_corners[leaf][12 * b +: 12]) + 1.0 + 6.0 * uniform();
+        ray = ray_through(p[0], p[1], p[2], 1.0, 0.05 * direction_component(), 0.05 * direction_component(), 0.0, 0.0, -1.0);
+        if (trace(ray).leaf_visits >= 2)
+          return ray;
+      end
+    end
+    fail("scene has no neighbouring leaves along x");
+    return ray;
+  endfunction
+
   task automatic check_coverage();
     note($sformatf("cases: %0d hits, %0d misses, %0d entered from outside, %0d with a zero direction, %0d clipped away",
                    tally_hits, tally_misses, tally_entered, tally_zero_direction, tally_clipped));
@@ -1549,12 +1728,24 @@ module vtu_tb;
 
   task automatic run_traversal();
     int random_rays;
+    logic [207:0] ray;
     if (!$value$plusargs("rays=%d", random_rays))
       random_rays = 350;
     program_traversal_table();
     queue_directed_rays();
     note($sformatf("traversal: %0d directed rays", ray_queue.size()));
     drain("directed rays");
+    build_slow_rays();
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (slow_rays[i]) begin
+        ray = slow_rays[i];
+        ray[15:0] = next_tag;
+        next_tag = next_tag + 16'd1;
+        ray_queue.push_back(ray);
+      end
+      drain("slowest walks");
+    end
+    note($sformatf("traversal: %0d slowest walks, twice", slow_rays.size()));
     queue_random_rays(random_rays);
     note($sformatf("traversal: %0d random rays", random_rays));
     drain("random rays");
@@ -1867,22 +2058,22 @@ module vtu_tb;
 
     // AXI4-Lite reset at each cycle of a root-table write, tile idle
     for (int offset = 0; offset < 12; offset++) begin
-      old_value = root_registers[11][ROOT_LOW];
+      old_value = root_registers[12][ROOT_LOW];
       pattern = next_random(stimulus_state);
       fork
-        axi_write(root_address(11, ROOT_LOW), pattern, 4'hF, response, completed);
+        axi_write(root_address(12, ROOT_LOW), pattern, 4'hF, response, completed);
         begin
           wait (write_busy && write_started);
           wait (cycle >= write_start_cycle + longint'(offset));
           axi_reset(AXI_RESET_MIN);
         end
       join
-      read_okay(root_address(11, ROOT_LOW), data, "root entry after a write cut by an AXI4-Lite reset");
+      read_okay(root_address(12, ROOT_LOW), data, "root entry after a write cut by an AXI4-Lite reset");
       if (completed && response == OKAY && data != pattern)
         fail($sformatf("reset_axi: write at offset %0d returned OKAY but left %08h", offset, data));
       else if (data != pattern && data != old_value)
         fail($sformatf("reset_axi: write at offset %0d left %08h, neither old %08h nor new %08h", offset, data, old_value, pattern));
-      apply_root_write(11, ROOT_LOW, data);
+      apply_root_write(12, ROOT_LOW, data);
     end
 
     // the AXI4-Lite reset leaves the table, the counters and the rays alone
@@ -2043,7 +2234,7 @@ module vtu_tb;
       fail("root_table: FLUSH | SNAPSHOT when idle took no snapshot");
 
     // a ray that arrives around a root write sees the table that the response implies
-    for (int offset = -3; offset < 9; offset++) begin
+    for (int offset = -6; offset < 9; offset++) begin
       old_node = root_node[0];
       attempts = 0;
       do begin
@@ -2056,24 +2247,13 @@ module vtu_tb;
       end while (new_result.record[95:16] == old_result.record[95:16] && attempts < 500);
       race_active = 1'b1;
       race_seen = 1'b0;
-      race_tag = ray[15:0];
-      fork
-        axi_write(root_address(0, ROOT_LOW), (old_node == upper_main) ? upper_new[31:0] : upper_main[31:0], 4'hF, response, completed);
-        begin
-          if (offset < 0) begin
-            ray_queue.push_back(ray);
-            wait_cycles(-offset);
-          end else begin
-            wait (write_busy && write_started);
-            wait (cycle >= write_start_cycle + longint'(offset));
-            ray_queue.push_back(ray);
-          end
-        end
-      join
+      race_write(offset, root_address(0, ROOT_LOW), (old_node == upper_main) ? upper_new[31:0] : upper_main[31:0], ray,
+                 response, completed);
       if (completed && response == OKAY)
         apply_root_write(0, ROOT_LOW, (old_node == upper_main) ? upper_new[31:0] : upper_main[31:0]);
       wait (race_seen);
       race_active = 1'b0;
+      check_race_write("root_table", response);
       steps_since_reset += ((completed && response == OKAY) ? longint'(new_result.steps) : longint'(old_result.steps)) - race_counted_steps;
       if (!completed || (response != OKAY && response != SLVERR))
         fail("root_table: the write raced by a ray got no valid response");
@@ -2175,6 +2355,10 @@ module vtu_tb;
     longint accept_second;
     logic [11:0] unmapped [$];
     logic [11:0] read_only [$];
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [207:0] ray;
+    logic [207:0] replay [$];
 
     // identity, configuration, status and control
     read_expect(REG_STATUS, 32'h1, '1, OKAY, "STATUS when idle");
@@ -2230,6 +2414,56 @@ module vtu_tb;
     queue_random_rays(150);
     wait_idle("registers rays");
     check_counters("registers");
+
+    // rays from leaf to leaf, then a change of every leaf in memory, FLUSH and the same rays again
+    // The dispatcher sends groups of 8 rays to the slices in turn, so 64 rays later each
+    // ray goes back to the slice that holds its two leaves' old tags.
+    for (int i = 0; i < 64; i++)
+      replay.push_back(pair_ray());
+    note("registers: 64 rays from leaf to leaf, then again after the leaves change");
+    foreach (replay[i])
+      ray_queue.push_back(replay[i]);
+    wait_idle("registers rays from leaf to leaf");
+    rewrite_leaves();
+    write_expect(REG_CONTROL, FLUSH, OKAY, "FLUSH after the leaves changed");
+    foreach (replay[i]) begin
+      ray = replay[i];
+      ray[15:0] = next_tag;
+      next_tag = next_tag + 16'd1;
+      ray_queue.push_back(ray);
+    end
+    wait_idle("registers rays through the changed leaves");
+    check_counters("registers after the leaves changed");
+
+    // STATUS.IDLE around a lone ray
+    note("registers: STATUS.IDLE and FLUSH | SNAPSHOT raced by a lone ray");
+    for (int offset = -6; offset < 4; offset++) begin
+      longint handshake_edge;
+      longint response_edge;
+      race_read(offset, REG_STATUS, random_ray(), data, response, completed);
+      handshake_edge = read_handshake_edge;
+      response_edge = read_response_edge;
+      if (!completed || response != OKAY)
+        fail("registers: STATUS read raced by a ray failed");
+      wait_idle("registers status race");
+      check_race_status("registers", data, handshake_edge, response_edge);
+    end
+
+    // FLUSH with SNAPSHOT raced by one ray
+    for (int offset = -6; offset < 9; offset++) begin
+      snapshot();
+      read_okay(REG_CYCLES, earlier, "snapshot before the race");
+      race_write(offset, REG_CONTROL, FLUSH | SNAPSHOT, random_ray(), response, completed);
+      read_okay(REG_CYCLES, later, "snapshot after the race");
+      if (!completed || (response != OKAY && response != SLVERR))
+        fail("registers: FLUSH | SNAPSHOT raced by a ray got no valid response");
+      else if (response == OKAY && later == earlier)
+        fail($sformatf("registers: FLUSH | SNAPSHOT at offset %0d returned OKAY but took no snapshot", offset));
+      else if (response == SLVERR && later != earlier)
+        fail($sformatf("registers: FLUSH | SNAPSHOT at offset %0d returned SLVERR but took a snapshot", offset));
+      wait_idle("registers race");
+      check_race_write("registers", response);
+    end
 
     // the cycle counter between two identical snapshots
     snapshot();
