@@ -23,14 +23,14 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 | static IR drop | 2.0% top, 0.5% slice | not run yet | |
 | testbench | every run passes | 9 of 9 runs pass | signoff bench on 6cd8faf |
 | coverage | 90% of lines and branches | pass at the top | signoff coverage on b8707d3 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top: 21 of 30 (pending), control passes | signoff mutants on b8707d3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30 and 19 of 20; slice: 25 of 30 (pending), control passes | signoff mutants on the testbench of this commit's parent |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGINES` = 1, the self-checking testbench and its reference model, the constraints of both levels in modes `func` and `shift`, the project's own Tcl flow through placement, the Murphi models of the fill and replay protocol and of the restart pipeline (`make model`, all runs and counterexamples pass), and the CI checks below.
 
 Open:
-- the mutant score at the top (21 of 30), listed in `signoff/pending`;
+- the slice's mutant score (25 of 30, one short of the bar), listed in `signoff/pending`; four of the top's survivors change only record order, throughput or slot numbering, which the specification leaves free;
 - the global-route overflow of the placed slice (291 in run S3; the top's is 0 in run T2), which must be cleared before detailed routing;
 - the outline: the slice is 332.6 x 108 um, which leaves empty bands along the top's north and south edges; a slice near 260 x 135 um gives a die near 600 x 300 um, and the outline is fixed at RTL freeze;
 - scan stitching, clock trees, routing, GDS, hand-off views, flat timing and the whole `signoff run` at both levels;
