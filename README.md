@@ -23,7 +23,7 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 | static IR drop | 2.0% top, 0.5% slice | not run yet | |
 | testbench | every run passes | 9 of 9 runs pass | signoff bench on 6cd8faf |
 | coverage | 90% of lines and branches | pass at the top | signoff coverage on b8707d3 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30 and 19 of 20; slice: 25 of 30 (pending), control passes | signoff mutants on the testbench of this commit's parent |
+| mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30 and 19 of 20; slice: 25 of 30 (pending), control passes | signoff mutants on 1dc5248 |
 
 ## What is closed and what is open
 
