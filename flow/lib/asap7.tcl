@@ -42,3 +42,14 @@ set synth_dont_use [concat $dont_use SDF*]
 # Special cells
 set tap_master TAPCELL_ASAP7_75t_R
 set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Give the cut layers their resistance ahead of extraction
+# The technology LEF has none, so OpenRCX would take every via as a short and
+# read the routed slice 235 ps better than it is. The figures are the
+# platform's per-cut values from its wire model, in ohms.
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
