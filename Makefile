@@ -18,7 +18,7 @@ OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 FLOW_LIB := flow/lib/asap7.tcl flow/lib/flow.tcl flow/lib/scan.tcl
 SHOW := { grep --line-buffered -E '^(flow|scan|synth|check_floorplan|test):|ERROR|Error' || true; }
 
-.PHONY: synth floorplan pdn place clock global_route route final gds global_place image check-sdc check-floorplan test-check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn place clock global_route route eco final gds global_place image check-sdc check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # Stages of one level
 synth: $(OUT)/synth.v
@@ -28,6 +28,7 @@ place: $(OUT)/place.odb
 clock: $(OUT)/clock.odb
 global_route: $(OUT)/global_route.odb
 route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 
@@ -70,7 +71,10 @@ $(BUILD)/%/global_route.inputs: $(BUILD)/%/clock.odb FORCE
 $(BUILD)/%/route.inputs: $(BUILD)/%/global_route.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/route.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
 
-$(BUILD)/%/final.inputs: $(BUILD)/%/route.odb FORCE
+$(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/eco.tcl flow/$*/eco.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
+
+$(BUILD)/%/final.inputs: $(BUILD)/%/eco.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/final.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
 
 # Top level and the slice's views
@@ -98,17 +102,19 @@ $$(BUILD)/%/$(1).odb: $$(BUILD)/%/$(1).inputs
 	echo "flow: $$*/$(1) took $$$$((SECONDS - start)) s"
 	@test -s $$@
 endef
-$(foreach stage,floorplan pdn place clock global_route route final,$(eval $(call stage_rule,$(stage))))
+$(foreach stage,floorplan pdn place clock global_route route eco final,$(eval $(call stage_rule,$(stage))))
 
 # Stream the layout, with the kit's cells and any hardened block merged in
 # The SRAMs have no layout and stay empty cells. The technology file names
 # its LEFs relative to the DEF's folder, or the GDS loses its vias.
-GDS_CELLS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_CELLS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb
 	@cd $(@D) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output klayout.lyt \
 	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
 	    $(if $(filter vtu,$*),$(abspath $(SLICE_VIEWS))/vtu_slice.lef) \
 	  --reference-dir . --map-files > gds.log 2>&1

@@ -1,0 +1,29 @@
+# Slice timing ECO
+
+source flow/lib/flow.tcl
+source flow/lib/eco.tcl
+eco_open
+report_stage eco_before
+set before [eco_net_pins]
+set masters [eco_masters]
+global_route -start_incremental
+
+# Split the clock nets whose sinks see a slow edge
+# Sign-off holds clock pins to 60 ps at the typical corner, and 262 pins of
+# the routed slice had up to 191 ps, on leaf nets whose few sinks lie far
+# apart (run R3). The bound here is taken at the slow corner.
+eco_fix_clock_slew 60
+
+# Repair slew, setup and hold on the extracted wires
+# The routed slice missed setup by 146 ps at 1,146 endpoints, hold at FF by
+# 64 ps at 844, and had 190 pins over the kit's 320 ps slew (run R3). LVT
+# upsizing alone had not closed setup at the global route (run C4), so SLVT is
+# allowed here, on the failing paths only.
+eco_repair_timing {*/HB1xp67_* */HB2xp67_*}
+
+# Place and route the changes
+eco_legalize $masters
+eco_release_changed_nets $before
+global_route -end_incremental
+eco_route
+save_stage eco
