@@ -90,12 +90,20 @@ module vtu_counters
     end
 
     logic [47:0] stored;
+    logic [5:0]  low_sum;
+    logic [42:0] high_next;
+
+    // Add the increment below bit 5 and choose the upper bits by its carry
+    // The upper increment starts from the stored count alone, so the step sum
+    // reaches only the low bits and the select of the upper bits.
+    assign low_sum   = {1'b0, stored[4:0]} + {1'b0, increment[index][4:0]};
+    assign high_next = stored[47:5] + 43'd1;
 
     always_ff @(posedge clk_count[index]) begin
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= stored + increment[index];
+        stored <= {low_sum[5] ? high_next : stored[47:5], low_sum[4:0]};
       end
     end
 

@@ -81,7 +81,6 @@ module vtu_node_fetch
   logic                                               request_space;
   logic                                               request_load;
   logic                                               request_pop;
-  logic                                               clk_request;
   logic [NODE_ADDR_BITS-1:0]                          request_address;
 
   // Tracking in request order
@@ -279,15 +278,14 @@ module vtu_node_fetch
     end
   end
 
-  vtu_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (request_pop),
-    .test_enable (test_enable),
-    .clk_gated   (clk_request)
-  );
-
-  always_ff @(posedge clk_request) begin
-    request_address <= request_entry[request_read_pointer];
+  // Load the pin address on each pop
+  // The address takes the free clock with a load enable, because
+  // fetch_req_ready arrives late in the cycle and a gate's clock pin leads
+  // the registers behind it by the gate and its subtree.
+  always_ff @(posedge clk) begin
+    if (request_pop) begin
+      request_address <= request_entry[request_read_pointer];
+    end
   end
 
   assign fetch_req_addr = {request_address, 4'd0};
