@@ -49,3 +49,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["steps[2]"]
+reason = "with ENGINES = 1 a slice counts at most two voxel tests a cycle (one engine step and one first test), so the top bit of the count stays 0; the port keeps three bits for the plan's range of ENGINES"
