@@ -18,23 +18,6 @@ proc eco_open {} {
   read_constraints_on_tree
 }
 
-# Record every net's pins and their places
-proc eco_net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-
 # Record every cell's master
 proc eco_masters {} {
   set masters [dict create]
@@ -65,28 +48,29 @@ proc eco_lock_cells {state {before {}}} {
   }
 }
 
-# Remove the wires of each net whose pins, cells or places changed
-proc eco_release_changed_nets {before} {
-  set after [eco_net_pins]
-  set block [ord::get_db_block]
-  set changed 0
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
+# Route every signal net again and fill the rows
+# An incremental route of the 12,261 changed nets beside the old wires of the
+# rest grew to 3.3 million violations within its first pass, at 41.6 GB
+# (run E1). Every signal wire is removed instead and the level is routed
+# anew on a fresh global route, with the route stage's settings.
+proc eco_route {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
     }
   }
-  puts "flow: eco: $changed nets to route again"
-  return $changed
-}
-
-# Route the changed nets and fill the rows again
-proc eco_route {} {
-  detailed_route -output_drc $::out/eco_drc.rpt -output_maze $::out/eco_maze.log -verbose 1
+  puts "flow: eco: wires of $removed nets removed"
+  set_routing_layers -signal M2-$::max_layer -clock M4-$::max_layer
+  set_global_routing_layer_adjustment M2-$::max_layer 0.25
+  global_route -guide_file $::out/eco.guide -congestion_iterations 30 -verbose
+  detailed_route -output_drc $::out/eco_drc.rpt -output_maze $::out/eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1
   set report [open $::out/eco_drc.rpt]
   puts "flow: eco: detailed routing left [regexp -all {violation type} [read $report]] violations"
   close $report

@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics
 
 source flow/lib/flow.tcl
-open_stage eco
+open_stage eco_route
 
 # Write the database, DEF and netlist ahead of extraction, which drops the
 # router's patches

@@ -4,9 +4,7 @@ source flow/lib/flow.tcl
 source flow/lib/eco.tcl
 eco_open
 report_stage eco_before
-set before [eco_net_pins]
 set masters [eco_masters]
-global_route -start_incremental
 
 # Split the clock nets whose sinks see a slow edge
 eco_fix_clock_slew 60
@@ -15,9 +13,6 @@ eco_fix_clock_slew 60
 # The top's clock stage frees all four delay cells for hold, and so does this.
 eco_repair_timing {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
 
-# Place and route the changes
+# Place the changes
 eco_legalize $masters
-eco_release_changed_nets $before
-global_route -end_incremental
-eco_route
 save_stage eco

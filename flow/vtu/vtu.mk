@@ -7,7 +7,7 @@ SLICE_LIBS := $(foreach corner,slow fast typical,$(SLICE_VIEWS)/vtu_slice_$(corn
 SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_LIBS)
 TOP_FLOW := $(FLOW_LIB) flow/vtu/setup.tcl constraints/vtu/func.sdc $(SLICE_LEF)
 
-.PHONY: vtu-synth vtu-floorplan vtu-pdn vtu-place vtu-clock vtu-route vtu-eco vtu-final vtu-gds slice-views
+.PHONY: vtu-synth vtu-floorplan vtu-pdn vtu-place vtu-clock vtu-route vtu-eco vtu-eco-route vtu-final vtu-gds slice-views
 
 vtu-synth: $(BUILD)/vtu/synth.v
 vtu-floorplan: $(BUILD)/vtu/floorplan.odb
@@ -16,6 +16,7 @@ vtu-place: $(BUILD)/vtu/place.odb
 vtu-clock: $(BUILD)/vtu/clock.odb
 vtu-route: $(BUILD)/vtu/route.odb
 vtu-eco: $(BUILD)/vtu/eco.odb
+vtu-eco-route: $(BUILD)/vtu/eco_route.odb
 vtu-final: $(BUILD)/vtu/final.odb
 vtu-gds: $(BUILD)/vtu/final.gds
 slice-views: $(SLICE_VIEW_FILES)
@@ -71,7 +72,10 @@ $(BUILD)/vtu/route.inputs: $(BUILD)/vtu/global_route.odb FORCE
 $(BUILD)/vtu/eco.inputs: $(BUILD)/vtu/route.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/vtu/eco.tcl)
 
-$(BUILD)/vtu/final.inputs: $(BUILD)/vtu/eco.odb FORCE
+$(BUILD)/vtu/eco_route.inputs: $(BUILD)/vtu/eco.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_route.tcl)
+
+$(BUILD)/vtu/final.inputs: $(BUILD)/vtu/eco_route.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/final.tcl)
 
 # The top's layout takes in the slice's

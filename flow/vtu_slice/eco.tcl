@@ -4,9 +4,7 @@ source flow/lib/flow.tcl
 source flow/lib/eco.tcl
 eco_open
 report_stage eco_before
-set before [eco_net_pins]
 set masters [eco_masters]
-global_route -start_incremental
 
 # Split the clock nets whose sinks see a slow edge
 # Sign-off holds clock pins to 60 ps at the typical corner, and 262 pins of
@@ -21,9 +19,6 @@ eco_fix_clock_slew 60
 # allowed here, on the failing paths only.
 eco_repair_timing {*/HB1xp67_* */HB2xp67_*}
 
-# Place and route the changes
+# Place the changes
 eco_legalize $masters
-eco_release_changed_nets $before
-global_route -end_incremental
-eco_route
 save_stage eco
