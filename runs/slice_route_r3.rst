@@ -1,6 +1,8 @@
 R3: the slice routed, extracted and streamed
 ============================================
 
+Correction: the setup figures below are wrong. The final stage of this run timed the routes without their extracted wires. Read with them, the same database misses setup by 145.9 ps at 1,146 endpoints (TNS -51,737 ps), as sign-off found; see `slice_signoff_r3.rst`_.
+
 The detailed route of run R2 was repeated on the same global route (RTL 6c9bdaa, placement and clock tree of run C4, flow 89aa52f up to the global route and 6e2aaf4 for the route and final stages), with 13 threads. It ended clean, the fill placed both LVT and RVT fillers, and the final stage extracted the wires and streamed the layout.
 
 ::
@@ -29,9 +31,11 @@ The detailed route of run R2 was repeated on the same global route (RTL 6c9bdaa,
      - 98,152
      - 539,972 with fillers and taps
 
-With the extracted wires (OpenRCX with the kit's rules) every path meets setup at SS. The worst register paths run from the ray SRAM ``u_ray_store.u_sram_a.u_macro`` into the dividers of ray setup (+96.2 ps); the worst of all is ``rst_n`` into the first synchronizer stage (+88.9 ps). The global-route estimate had read about 190 ps worse than the extraction on the same cells, so the four groups that C4 named are not misses on the routed slice.
+The stage reported that every path met setup at SS, a figure that omitted the wires. The worst register paths run from the ray SRAM ``u_ray_store.u_sram_a.u_macro`` into the dividers of ray setup (+96.2 ps); the worst of all is ``rst_n`` into the first synchronizer stage (+88.9 ps). The conclusion drawn at the time, that the four groups which C4 named do not miss on the routed slice, does not hold.
 
-What was not run on this database: hold at FF with the extracted wires (the final stage times the slow corner only), the slice's timing views, the whole ``signoff run`` (DRC, LVS, antennas, IR drop, equivalence and the rest), and flat timing with the top. The scan chains of this database were stitched before commit 843a90a, which orders each scan column by clock net.
+The whole ``signoff run``, hold at FF on extracted wires and the timing views followed on this database in the next session. The scan chains of this database were stitched before commit 843a90a, which orders each scan column by clock net.
 
 .. image:: images/vtu_slice_route_r3.png
    :width: 600
+
+.. _slice_signoff_r3.rst: slice_signoff_r3.rst
