@@ -1,5 +1,5 @@
 # Psyllidon-VTU top-level sign-off
-include = "signoff/vtu.limits.toml"
+include = ["signoff/vtu.limits.toml", "signoff/vtu.bumps.toml"]
 design = "design.json"
 patience = 4
 
