@@ -1,15 +1,25 @@
 # Final database, netlist and parasitics
 
 source flow/lib/flow.tcl
+
+# Read SLVT timing too, since the ECO may have swapped cells to it
+if {"SL" ni $vt} {
+  lappend vt SL
+}
 open_stage eco_route
 
 # Write the database, DEF and netlist ahead of extraction, which drops the
 # router's patches
 save_stage final
 write_def $out/final.def
+# Leave taps and fillers out of the netlist, of each Vt that the level uses
 set physical [list TAPCELL_ASAP7_75t_[lindex $vt 0]]
 foreach flavor {L R SL} {
-  lappend physical FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  foreach master [list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor] {
+    if {[[ord::get_db] findMaster $master] ne "NULL"} {
+      lappend physical $master
+    }
+  }
 }
 write_verilog -remove_cells $physical $out/final.v
 puts "flow: wrote $out/final.def and $out/final.v"

@@ -1,6 +1,11 @@
 # Abstract and timing views
 
 source flow/lib/flow.tcl
+
+# Read SLVT timing too, since the ECO may have swapped cells to it
+if {"SL" ni $vt} {
+  lappend vt SL
+}
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 set views $out/views
