@@ -74,15 +74,7 @@ proc eco_route {} {
   set report [open $::out/eco_drc.rpt]
   puts "flow: eco: detailed routing left [regexp -all {violation type} [read $report]] violations"
   close $report
-  set fillers {}
-  foreach flavor {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-  }
-  filler_placement $fillers
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-  global_connect
-  check_placement
+  fill_rows {L R SL}
 }
 
 # Find the clock nets whose sinks' slew passes a bound

@@ -244,3 +244,18 @@ proc report_stage {stage} {
   close $channel
   puts "flow: $stage: WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, SLVT [dict get $counts SL] of $total cells"
 }
+
+# Fill the rows and join the new cells to the supplies
+# A filler takes the threshold implant of its neighbours, so each Vt in use
+# needs its own.
+proc fill_rows {flavors} {
+  set fillers {}
+  foreach flavor $flavors {
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  filler_placement $fillers
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  check_placement
+}

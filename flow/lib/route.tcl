@@ -15,16 +15,6 @@ close $report
 save_stage route_unfilled
 
 # Fill the rows and join the new cells to the supplies
-# A filler takes the threshold implant of its neighbours, so each Vt in use
-# needs its own.
-set fillers {}
-foreach flavor $vt {
-  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fillers
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
+fill_rows $vt
 
 save_stage route
