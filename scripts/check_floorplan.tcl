@@ -20,10 +20,13 @@ proc microns {value} {
   ord::dbu_to_microns $value
 }
 
-# Sort the instances
+# Sort the instances, leaving out row fill
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   } else {
