@@ -40,3 +40,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["fetch_req_addr[0]", "fetch_req_addr[1]", "fetch_req_addr[2]", "fetch_req_addr[3]"]
+reason = "node fetch requests whole 16-byte words, so the address's four low bits are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the two low address bits select nothing"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice_ne.steps[2]", "u_slice_nw.steps[2]", "u_slice_se.steps[2]", "u_slice_sw.steps[2]"]
+to = ["u_counters.steps[*]_reg"]
+reason = "bit 2 of a slice's step count is constant 0 at ENGINES = 1, so the slice's timing view gives the pin no arc from clk"
