@@ -245,15 +245,41 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - R3
      - ``vtu_slice``
      - 6c9bdaa, flow 89aa52f and 6e2aaf4
-     - detailed route, extraction, GDS
-     - +88.9 (extracted)
+     - detailed route, extraction, GDS, whole sign-off run
+     - -145.9 (extracted; +88.9 first read without the wires)
+     - -51,737
+     - -63.7 at FF, 844 endpoints
      - 0
-     - not run at FF
-     - 0
-     - 0 (router); sign-off DRC not run
+     - 0 (router); sign-off DRC passed
      - 539,972 with fillers
      - 21,476 placed cells, 61% of the core
-     - `slice_route_r3.rst`_
+     - `slice_route_r3.rst`_, `slice_signoff_r3.rst`_
+
+   * - E1
+     - ``vtu_slice``
+     - 6c9bdaa, flow 98422c8
+     - timing ECO on R3, incremental detailed route; stopped
+     - +6.4 estimated after repair
+     - 
+     - 4,351 hold buffers
+     - 
+     - 3.3 million at 90% of the first pass
+     - 98,152 before, about 102,700 after
+     - 
+     - `slice_eco_e1.rst`_
+
+   * - T7
+     - ``vtu``
+     - d787a6a
+     - placement, clock tree, global and detailed route, extraction, GDS, whole sign-off run
+     - -342.2 (extracted); -277.6 at the global route
+     - -16,222
+     - see the sign-off record
+     - 0
+     - 1 (router, M3 spacing at a VSS strap)
+     - 43,599 before routing
+     - 
+     - `top_route_t7.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -271,3 +297,6 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _top_clock_t6.rst: top_clock_t6.rst
 .. _slice_route_r2.rst: slice_route_r2.rst
 .. _slice_route_r3.rst: slice_route_r3.rst
+.. _slice_signoff_r3.rst: slice_signoff_r3.rst
+.. _slice_eco_e1.rst: slice_eco_e1.rst
+.. _top_route_t7.rst: top_route_t7.rst
