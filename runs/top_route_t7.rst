@@ -61,7 +61,7 @@ The whole ``signoff run signoff/vtu.toml`` on this database and the R3 slice vie
    FAIL  clocks       fail slew/func/TT: 110.5 ps (at most 60), u_upper_cache.g_queue[3].g_entry[0].stored[44]_reg/CLK; 14 of 7610 pins over
    PASS  ir           2 of 2 items passed
 
-The structure and crossing findings are word-aligned addresses, OKAY/SLVERR-only responses and the slices' constant ``steps[2]``, which the configuration now lists with their reasons. Bench, coverage, equivalence, LVS, grid, IR drop from the package's bumps, placement, power and the constraint checks passed.
+The structure and crossing findings are word-aligned addresses, OKAY/SLVERR-only responses and the slices' constant ``steps[2]``, which the configuration now lists with their reasons. Bench, coverage, equivalence, RTL and gate-level simulation, LVS, grid, IR drop from the package's bumps, placement, power and the constraint checks passed. The run's mutant, DRC, levels and record checks had not finished when this record was written; the mutants passed at the top in a run of their own on the same RTL (``--only mutants,coverage``).
 
 .. image:: images/vtu_final_t7.png
    :width: 600
