@@ -67,7 +67,7 @@ $(BUILD)/%/clock.inputs: $(BUILD)/%/place.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/clock.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*/func.sdc)
 
 $(BUILD)/%/global_route.inputs: $(BUILD)/%/clock.odb FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/lib/global_route.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
+	$(call stamp,$< $(FLOW_LIB) flow/lib/global_route.tcl flow/lib/eco.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
 
 $(BUILD)/%/route.inputs: $(BUILD)/%/global_route.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/route.tcl flow/$*/setup.tcl constraints/$*/func.sdc)

@@ -4,9 +4,14 @@
 # The fillers come out first, so that new and resized cells find room, and the
 # extraction takes each cut's resistance, which the technology LEF lacks.
 proc eco_open {} {
+  if {"SL" ni $::vt} {
+    lappend ::vt SL
+  }
   open_stage route {slow fast}
-  foreach lef [cell_lef SL] {
-    read_lef -library $lef
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    foreach lef [cell_lef SL] {
+      read_lef -library $lef
+    }
   }
   remove_fillers
   set_cut_resistance
@@ -48,32 +53,107 @@ proc eco_lock_cells {state {before {}}} {
   }
 }
 
-# Route every signal net again and fill the rows
-# An incremental route of the 12,261 changed nets beside the old wires of the
-# rest grew to 3.3 million violations within its first pass, at 41.6 GB
-# (run E1). Every signal wire is removed instead and the level is routed
-# anew on a fresh global route, with the route stage's settings.
-proc eco_route {} {
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+# Record every cell's master and place
+proc eco_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Start the changes: the global router follows every net that they touch
+# The routed level's guides stand in the database. Where the router cannot
+# take them up, every net is routed globally again at the end.
+proc eco_begin {} {
+  set_routing_layers -signal M2-$::max_layer -clock M4-$::max_layer
+  set_global_routing_layer_adjustment M2-$::max_layer 0.25
+  set ::eco_incremental [expr {![catch {global_route -start_incremental} message]}]
+  if {!$::eco_incremental} {
+    puts "flow: eco: no incremental global route ($message)"
+  }
+  return [eco_places]
+}
+
+# Find the signal nets of every new, resized or moved cell
+proc eco_changed_nets {before} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
     }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Take the wires off a list of nets
+proc eco_unroute {nets} {
+  set removed 0
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr removed
     }
   }
-  puts "flow: eco: wires of $removed nets removed"
-  set_routing_layers -signal M2-$::max_layer -clock M4-$::max_layer
-  set_global_routing_layer_adjustment M2-$::max_layer 0.25
-  global_route -guide_file $::out/eco.guide -congestion_iterations 30 -verbose
-  detailed_route -output_drc $::out/eco_drc.rpt -output_maze $::out/eco_maze.log \
-    -drc_report_iter_step 5 -verbose 1
-  set report [open $::out/eco_drc.rpt]
-  puts "flow: eco: detailed routing left [regexp -all {violation type} [read $report]] violations"
-  close $report
+  return $removed
+}
+
+# Finish the changes: take the wires off the changed nets and route them
+# globally, leaving the rest of the routes in place
+# An incremental detailed route of the 12,261 changed nets beside the old
+# wires of the rest grew to 3.3 million violations within its first pass, at
+# 41.6 GB (run E1). Past the limit, every signal wire comes off and the
+# detailed router routes the level anew on the global route's guides. The
+# count of changed nets goes to eco.changes for the routing stage.
+proc eco_finish {before limit} {
+  set changed [eco_changed_nets $before]
+  set count [llength $changed]
+  puts "flow: eco: $count nets changed"
+  set everything [expr {$count > $limit || !$::eco_incremental}]
+  if {$everything} {
+    set signal {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        lappend signal $net
+      }
+    }
+    set changed $signal
+  }
+  puts "flow: eco: wires of [eco_unroute $changed] nets removed"
+  if {$::eco_incremental} {
+    global_route -end_incremental -congestion_report_file $::out/eco_congestion.rpt
+  } else {
+    global_route -congestion_iterations 30 -congestion_report_file $::out/eco_congestion.rpt -verbose
+  }
+  set channel [open $::out/eco.changes w]
+  puts $channel $count
+  close $channel
+}
+
+# Route what the changes left unrouted and fill the rows
+proc eco_route {} {
+  set channel [open $::out/eco.changes]
+  set count [string trim [read $channel]]
+  close $channel
+  if {$count > 0} {
+    set_routing_layers -signal M2-$::max_layer -clock M4-$::max_layer
+    detailed_route -output_drc $::out/eco_drc.rpt -output_maze $::out/eco_maze.log \
+      -drc_report_iter_step 5 -verbose 1
+    set report [open $::out/eco_drc.rpt]
+    puts "flow: eco: detailed routing left [regexp -all {violation type} [read $report]] violations"
+    close $report
+  } else {
+    puts "flow: eco: nothing changed, no routing"
+  }
   fill_rows {L R SL}
 }
 
@@ -149,13 +229,20 @@ proc eco_fix_clock_slew {bound_ps} {
 # to them. The delay cells named are freed for hold only. The scan controls
 # stay held at 0, since the scan inputs' hold checks stand in both modes
 # anyway, and freed, the enable pins' own misses, which no buffer mends and
-# both modes hold constant, stopped the repair at its first endpoint.
-proc eco_repair_timing {hold_cells} {
+# both modes hold constant, stopped the repair at its first endpoint. Hold
+# repair stops after a number of moves: on the slice's global route it had
+# taken the hold TNS from -1,849 ps to -24 ps within 610 moves, and then
+# spent 940 more without gain, adding buffers (0.3% of the area) while one
+# scan input stayed at -13.1 ps, until it was stopped (run G1).
+proc eco_repair_timing {hold_cells {hold_moves 2000}} {
   set_dont_use $::dont_use
+  hold_off_enable_ports 0
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -setup_margin 10 -verbose
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+  hold_off_enable_ports 1
+  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_iterations $hold_moves -verbose
+  hold_off_enable_ports 0
   set_dont_use $::dont_use
 }
 

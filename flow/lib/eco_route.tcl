@@ -1,4 +1,4 @@
-# Routing after a timing ECO
+# Detailed routing after a timing ECO
 
 source flow/lib/flow.tcl
 source flow/lib/eco.tcl

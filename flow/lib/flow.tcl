@@ -259,3 +259,29 @@ proc fill_rows {flavors} {
   global_connect
   check_placement
 }
+
+# Keep hold buffers off the nets of the ports that drive a load enable
+# without a register, during hold repair only
+# Hold repair put an HB4xp67 (137 ps at SS) on the net of fetch_req_ready's
+# input buffer, which feeds the request address's enable as well as the one
+# register that missed hold (fetch_sent, clocked 41 ps after the mean at FF),
+# and the address then missed setup by 131 ps (run T8). With the shared net
+# held, a buffer can go only on the late register's own branch. Setup repair
+# stops on a held net (ODB-0373), so the hold is taken off again afterwards.
+# The level's setup lists the ports in enable_ports.
+proc hold_off_enable_ports {state} {
+  if {![info exists ::enable_ports]} {
+    return
+  }
+  foreach port $::enable_ports {
+    set buffers [get_cells -of_objects [get_pins -of_objects [get_nets $port] -filter "direction==input"]]
+    foreach net [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction==output"]] {
+      if {$state} {
+        set_dont_touch $net
+        puts "flow: no buffer on [get_full_name $net], after $port"
+      } else {
+        unset_dont_touch $net
+      }
+    }
+  }
+}

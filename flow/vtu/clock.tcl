@@ -179,9 +179,11 @@ report_stage clock_built
 # freed for hold only, and hold repair keeps 40 ps of setup slack: without
 # it an HB4xp67 on fetch_req_ready cost the request address 145 ps (run T7).
 repair_timing -setup -repair_tns 100 -verbose
+hold_off_enable_ports 1
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 5 -setup_margin 40 -verbose
+hold_off_enable_ports 0
 set_dont_use $dont_use
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -49,6 +49,11 @@ set west_registers {u_ray_port.input_* u_ray_port.skid_* ray_ready_reg hit_valid
 set west_depth 30.0
 set place_density 0.55
 
+# timing repair: the ports that drive a load enable without a register, whose
+# nets take no hold buffer, and the delay cells freed for hold
+set enable_ports {fetch_req_ready hit_ready s_axi_bready s_axi_rready}
+set hold_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}
+
 # constraints
 set sdc_func constraints/vtu/func.sdc
 set sdc_shift constraints/vtu/shift.sdc

@@ -5,6 +5,7 @@ source flow/lib/eco.tcl
 eco_open
 report_stage eco_before
 set masters [eco_masters]
+set places [eco_begin]
 
 # Split the clock nets whose sinks see a slow edge
 # Sign-off holds clock pins to 60 ps at the typical corner, and 262 pins of
@@ -17,8 +18,9 @@ eco_fix_clock_slew 60
 # 64 ps at 844, and had 190 pins over the kit's 320 ps slew (run R3). LVT
 # upsizing alone had not closed setup at the global route (run C4), so SLVT is
 # allowed here, on the failing paths only.
-eco_repair_timing {*/HB1xp67_* */HB2xp67_*}
+eco_repair_timing $hold_cells
 
-# Place the changes
+# Place the changes and route them globally
 eco_legalize $masters
+eco_finish $places 3000
 save_stage eco

@@ -21,7 +21,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the SRAMs' M4 supply pins to the M5 straps that cross them
-define_pdn_grid -name sram -voltage_domains Core -macro -cells $macro_masters -halo {2.16 2.16 2.16 2.16}
+# The grid's halo stops half a row short of the placement halo above and
+# below. A halo edge that lands on a rail drops that rail's M2-to-M5 vias:
+# the rail along the foot of the north SRAMs' halo had none for 67 um and
+# the slice's VSS dropped 4.92% there (run R3).
+set rail_clearance [expr {$macro_halo - $row_height / 2}]
+define_pdn_grid -name sram -voltage_domains Core -macro -cells $macro_masters \
+  -halo [list $macro_halo $rail_clearance $macro_halo $rail_clearance]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # Build the grid

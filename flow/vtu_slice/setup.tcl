@@ -46,6 +46,11 @@ set scan_edge east
 # placement
 set place_density 0.60
 
+# timing repair: the delay cells freed for hold
+# HB4xp67 cells placed on a fill path into the leaf SRAMs cost 340 ps at SS
+# once the global route had lengthened its nets (run C3).
+set hold_cells {*/HB1xp67_* */HB2xp67_*}
+
 # constraints
 set sdc_func constraints/vtu_slice/func.sdc
 set sdc_shift constraints/vtu_slice/shift.sdc
