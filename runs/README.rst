@@ -281,6 +281,45 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - `top_route_t7.rst`_
 
+   * - G1
+     - ``vtu_slice``
+     - d787a6a, flow of 0a88848 with its first hold-repair bound
+     - global route with timing repair; stopped in hold repair
+     - +10.1 after setup repair
+     - 
+     - -13.1 (one scan input), TNS -23.8, no gain over 940 moves
+     - 0
+     - not run
+     - 94,316 before the repair
+     - 
+     - `slice_route_r4.rst`_
+
+   * - R4
+     - ``vtu_slice``
+     - d787a6a, flow 0a88848
+     - rebuilt from synthesis: placement, clock tree, global route with repair, detailed route, extraction, GDS, whole sign-off run
+     - -148.0 (extracted); +10.1 after the global route's repair, -68.6 on the second global route
+     - -6,968
+     - -35.9 at FF, 96 endpoints (sign-off)
+     - 0
+     - 0 (router); sign-off DRC passed
+     - 97,441 without fill and taps
+     - 21,443 placed cells, 61% of the core
+     - `slice_route_r4.rst`_, `slice_signoff_r4.rst`_
+
+   * - T8
+     - ``vtu``
+     - d787a6a, flow 0a88848
+     - rebuilt from synthesis on R4's views: placement, clock tree, global route with repair, detailed route, extraction, GDS, whole sign-off run
+     - -114.4 (extracted); -39.0 after the global route's repair
+     - -1,859
+     - see the sign-off record
+     - 0
+     - 0 (router)
+     - 45,357 without fill and taps
+     - 
+     - `top_route_t8.rst`_
+
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
 .. _slice_place_s2.rst: slice_place_s2.rst
@@ -300,3 +339,6 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _slice_signoff_r3.rst: slice_signoff_r3.rst
 .. _slice_eco_e1.rst: slice_eco_e1.rst
 .. _top_route_t7.rst: top_route_t7.rst
+.. _slice_route_r4.rst: slice_route_r4.rst
+.. _slice_signoff_r4.rst: slice_signoff_r4.rst
+.. _top_route_t8.rst: top_route_t8.rst
