@@ -318,7 +318,20 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 (router)
      - 45,357 without fill and taps
      - 
-     - `top_route_t8.rst`_
+     - `top_route_t8.rst`_, `top_signoff_t8.rst`_, `flat_timing_t8.rst`_
+
+   * - E3
+     - ``vtu_slice``
+     - d787a6a, flow 0a88848
+     - timing ECO on R4, incremental global route; detailed route stopped at 10% of its first pass
+     - +10.1 estimated after repair
+     - 
+     - +10.0 estimated, 847 hold buffers
+     - 
+     - 0 at 10% of the first pass
+     - 97,441 before, 98,422 after
+     - 
+     - `slice_eco_e3.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -342,3 +355,6 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _slice_route_r4.rst: slice_route_r4.rst
 .. _slice_signoff_r4.rst: slice_signoff_r4.rst
 .. _top_route_t8.rst: top_route_t8.rst
+.. _slice_eco_e3.rst: slice_eco_e3.rst
+.. _flat_timing_t8.rst: flat_timing_t8.rst
+.. _top_signoff_t8.rst: top_signoff_t8.rst

@@ -1,7 +1,7 @@
 T8: the top rebuilt with timing repair at the global route
 ==========================================================
 
-The top was built again from an empty build folder on the RTL of the freeze (d787a6a), with the flow of commit 0a88848, 4 threads up to the clock tree, 3 for the global route and 12 for the detailed route. To start before the slice was routed, floorplan, power grid, placement, clock tree and global route read the slice views written from run R4's clock-stage database (placement's wire estimate); the slice's abstract has the same pins and blocks M1 to M6 over the whole slice either way. The detailed route and everything after it take the slice's final views of R4.
+The top was built again from an empty build folder on the RTL of the freeze (d787a6a), with the flow of commit 0a88848, 4 threads up to the clock tree, 3 for the global route and 12 for the detailed route. To start before the slice was routed, floorplan, power grid, placement, clock tree and global route read the slice views written from run R4's clock-stage database (placement's wire estimate); the abstract of that stage has the same pins as the final one, but its obstructions stop 1 um inside the slice's north and south edges, where the routed slice's reach to 0.04 um of them, which sign-off found (`top_signoff_t8.rst`_). The detailed route and everything after it take the slice's final views of R4.
 
 ::
 
