@@ -18,4 +18,9 @@ At SS in ``func`` the worst setup path ends in ``u_slice_ne`` (-175.9 ps), where
    mean clock arrival at the registers (ps): top 917.6, u_slice_nw 720.9, u_slice_sw 710.9, u_slice_ne 698.8, u_slice_se 700.5   (func, SS)
    mean clock arrival at the registers (ps): top 555.3, u_slice_nw 465.0, u_slice_sw 456.6, u_slice_ne 447.7, u_slice_se 449.2   (func, FF)
 
-The cause is the clock. The slices' registers are clocked about 200 ps before the top's at SS (T7: 70 to 95 ps). The top balanced its tree against the slice views of R4's clock stage, which put the slice's internal insertion at about 700 ps; the views written from R4's final database put it at 423 to 466 ps. The clock-stage views were written on the placement's wire estimate, and the views stage takes the platform's wire figures, which give clock wires 51 ohm/um where the tree was built with M5's 19; that is the likely reason for the 250 ps, not yet confirmed by a run. Every boundary path then carries that skew: late top capture makes hold fail on slice outputs, and a late top launch makes setup fail on slice inputs. The top's clock stage onward has to run again on the final views.
+The cause is the clock. The slices' registers are clocked about 200 ps before the top's at SS (T7: 70 to 95 ps). Two things add up:
+
+- the top's clock stage balances its registers to the slice's latest register, the view's ``max_clock_tree_path``, while the port budgets and flat timing count from the registers' mean arrival. In R4's final view the slice's registers sit 423.0 to 608.5 ps behind its clock pin, so the latest is about 170 ps behind the slices' mean;
+- the top balanced against the views of R4's clock stage, written on the placement's wire estimate with the platform's clock-wire figures (51 ohm/um, where the tree was built with M5's 19), which put the latest register at 700.7 ps, 92 ps later than the final view. Written again from the same clock-stage database with M5's figures for clock wires, the view reads 600.0 ps, 8.5 ps from the final one; the views stage now takes those figures.
+
+Every boundary path carries that skew: a late top capture makes hold fail on slice outputs, and a late top launch makes setup fail on slice inputs. The top's clock stage onward has to run again on the final views, balanced to the slices' mean rather than their latest register.

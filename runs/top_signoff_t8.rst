@@ -23,7 +23,7 @@ Causes
 ------
 
 - The slice abstract. To start before the slice was routed, the top's floorplan, grid, placement, tree and routes were made against the abstract written from R4's clock stage. Its obstructions cover y = 1.057 to 133.943 um of the slice on every layer; the routed slice's cover 0.043 to 134.357 um, since its router used the strips between the core and the die edge. The top's router could therefore use those strips over each slice. One LVS short runs from ``net7451`` (the buffered ``hit_out_valid[2]``) into ``u_slice_nw``, which fits that cause; the second short, between four top nets, has not been traced. The macros check finds the difference itself.
-- The slice timing views. The same early views put the slice's clock insertion about 250 ps above the final views', so the top's tree clocks its registers about 200 ps after the slices' (`flat_timing_t8.rst`_). That skew makes the hold misses from slice outputs into the counters and the hit merge, and part of the setup miss on the fill words into ``u_slice_ne``.
+- The clock balance. The top's tree clocks its registers about 200 ps after the slices': it balances to the slice's latest register, about 170 ps behind the slices' mean, and the early views put that register 92 ps later than the final views (`flat_timing_t8.rst`_). That skew makes the hold misses from slice outputs into the counters and the hit merge, and part of the setup miss on the fill words into ``u_slice_ne``.
 - IR drop. Run T7 passed the top's 2% on the same bump sources; T8 reads 3.07% (VDD) and 3.05% (VSS), worst inside two slices. The cause has not been found in this run.
 - Output hold on ``scan_out[25]``: the north-east slice's chain reaches the port without a top register, and misses by 1.4 ps at FF.
 

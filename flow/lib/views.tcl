@@ -22,6 +22,11 @@ source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
+  # The tree was built with M5's wire figures; the platform's 51 ohm/um for
+  # clock wires put the slice's latest register 700.7 ps behind its clock pin
+  # at the clock stage, where the routed slice reads 608.5 and this estimate
+  # 600.0 (runs R4 and T8).
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

@@ -34,7 +34,7 @@ The design is **not signed off**. Both levels were rebuilt from an empty build f
 Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGINES` = 1, frozen at d787a6a, the self-checking testbench and its reference model, the constraints of both levels in modes `func` and `shift`, the Murphi models (`make model`), the outline (613.44 x 306.72 um), scan stitching at both levels, the slice's floorplan with a routing channel between split SRAM pairs and a power grid that feeds the rails at the SRAM halos, a clock tree of the project's own structure at the top, timing repair on the global route's wires, both levels rebuilt from an empty build folder through the flow to GDS (R4, T8), a whole `signoff run --record` of each level with every miss listed (`runs/slice_signoff_r4.rst`, `runs/top_signoff_t8.rst`), flat timing on the routed data of both levels (`runs/flat_timing_t8.rst`), and the project's own checks on the final netlists: scan shift through all 40 chains, four-state reset, Vt share, floorplan and scan targets and bump feed points pass; latencies fail on the one listed miss. Each own check is shown to fail once on a bad input.
 
 Open, each with its figure in `signoff/pending`:
-- the top's layout and clock against the slice's final views: the top was built on the views of R4's clock stage, whose obstructions stop 1 um inside the slice's north and south edges (two LVS shorts, the macros check) and whose clock insertion is about 250 ps too long (the slices' registers are clocked about 200 ps before the top's; hold misses and boundary overruns in flat timing). The top's next run starts from the floorplan on the final views;
+- the top's layout and clock against the slice's final views: the top was built on the views of R4's clock stage, whose obstructions stop 1 um inside the slice's north and south edges (two LVS shorts, the macros check) and whose clock insertion is 92 ps too long, and the top balances to the slice's latest register, about 170 ps behind the slices' mean (the slices' registers are clocked about 200 ps before the top's; hold misses and boundary overruns in flat timing). The top's next run starts from the floorplan on the final views;
 - setup and hold at both levels; the slice's worst path is the miss unit's fill head fanned out to both leaf-mask SRAMs. The ECO stage (now rerouting only the changed nets) estimated +10.1 ps setup and +10 ps hold on R4 with 847 hold buffers and 2,252 changed nets, but its detailed route was stopped to keep memory for the top's sign-off, so it has no routed result yet;
 - slew at both levels, clock slew at both levels (9 pins in the slice, 2 at the top), output hold on one pass-through scan port at the top;
 - the top's IR drop (3.07% against 2%), whose cause has not been found;
