@@ -1,7 +1,7 @@
 T8 at sign-off: the rebuilt top judged whole
 ============================================
 
-The top of run T8 (final database, GDS with R4's slice GDS merged four times, synthesis netlist, slice views of R4's final database) went through a whole ``signoff run signoff/vtu.toml --record -j 8``, beside the slice's ECO trial and flat timing. Its verdict is given at the end of this record.
+The top of run T8 (final database, GDS with R4's slice GDS merged four times, synthesis netlist, slice views of R4's final database) went through a whole ``signoff run signoff/vtu.toml --record -j 8``, beside the slice's ECO trial, flat timing and a CI trial. It took 67 minutes, 64 of them for the DRC deck. The verdict was ``SIGNOFF FAIL vtu (not signed off): 21 passed; failed: macros, routing, ir, lvs, slack, electrical, record; open: clocks, levels``.
 
 ::
 
@@ -17,7 +17,7 @@ The top of run T8 (final database, GDS with R4's slice GDS merged four times, sy
                       fail drop/VSS: 3.0539 % (at most 2), 21.4 mV at u_slice_sw (133.731, 70.767)
    FAIL  lvs          fail shorts: 2 shorts: net7451 to the inside of u_slice_nw, _00048_ to _00067_ to _00075_ to _00077_
 
-The shift mode gives the same slew and hold figures. Stale rows of ``signoff/pending`` (the top's capacitance and its M3 spacing, both passing now) made electrical and routing fail as well; they are removed, and each miss above has its row.
+The shift mode gives the same slew and hold figures. Stale rows of ``signoff/pending`` (the top's capacitance and its M3 spacing, both passing now) made electrical and routing fail as well, and the row for the missing record made record fail once this run had written the top's 17 figures to ``runs/signoff.csv``; those rows are removed, and each miss above has its row. Levels stays open, since the slice's own whole run fails.
 
 Causes
 ------
@@ -27,7 +27,7 @@ Causes
 - IR drop. Run T7 passed the top's 2% on the same bump sources; T8 reads 3.07% (VDD) and 3.05% (VSS), worst inside two slices. The cause has not been found in this run.
 - Output hold on ``scan_out[25]``: the north-east slice's chain reaches the port without a top register, and misses by 1.4 ps at FF.
 
-Passed: lock, size, structure, crossings, equivalence, bench, design, coverage, grid, gate-level simulation, parasitics, placement, corners, power, constraints, exceptions, SDC, RTL, mutants, routing (apart from the stale row). The mutation check's survivors at the top, drawn in the slices:
+Passed: lock, size, structure, crossings, equivalence, bench, design, coverage, grid, gate-level simulation, parasitics, placement, corners, power, constraints, exceptions, SDC, RTL, mutants, goals, routing (apart from the stale row) and DRC. The DRC deck ran on 385 of the die's 1,922 windows, and set aside 290,075 markers in 19 rules that stock blocks break too; the drawn windows found no short where the LVS trace found two, so the DRC pass does not clear the abstract's fault. The mutation check's survivors at the top, drawn in the slices:
 
 ::
 

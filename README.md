@@ -4,7 +4,7 @@ Psyllidon-VTU is the sparse-volume traversal unit of a rendering GPU: one tile f
 
 ![The top level after routing (run T8)](runs/images/vtu_final_t8.png)
 
-The design is **not signed off**. Both levels were rebuilt from an empty build folder on the RTL frozen at commit d787a6a and the flow of commit 0a88848, through the whole flow to GDS: the slice in run R4 and the top in run T8. Each has had a whole `signoff run` with `--record`, and every miss stands in `signoff/pending`. The slice misses setup by 148.0 ps (one register's fan-out into the leaf-mask SRAMs) and hold at FF by 35.9 ps at 96 endpoints; its IR drop now passes. The top misses setup by 114.4 ps and hold by 45.6 to 59.6 ps, and its layout has two LVS shorts and an IR drop of 3.07%: it was built against the slice's views of R4's clock stage, whose abstract and clock latency differ from the final ones (runs T8, flat timing). The figures below come from the runs named, on the commits given in `runs/README.rst`.
+The design is **not signed off**. Both levels were rebuilt from an empty build folder on the RTL frozen at commit d787a6a and the flow of commit 0a88848, through the whole flow to GDS: the slice in run R4 and the top in run T8. Each has had a whole `signoff run` with `--record` (every check ran), and every miss stands in `signoff/pending`. The slice misses setup by 148.0 ps (one register's fan-out into the leaf-mask SRAMs) and hold at FF by 35.9 ps at 96 endpoints; its IR drop now passes. The top misses setup by 114.4 ps and hold by 45.6 to 59.6 ps, and its layout has two LVS shorts and an IR drop of 3.07%: it was built against the slice's views of R4's clock stage, whose abstract and clock latency differ from the final ones (runs T8, flat timing). The figures below come from the runs named, on the commits given in `runs/README.rst`.
 
 **RTL freeze** is declared at commit d787a6a, with the outline 613.44 x 306.72 um (2:1) for the top and 265.32 x 135.0 um for each slice, which the slices' 54% start utilization and the floorplan of the specification give. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
 
