@@ -69,7 +69,8 @@
       "+test=backpressure +seed=5",
       "+test=root_table +seed=6",
       "+test=phase +seed=7",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=latency +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

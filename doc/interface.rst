@@ -339,11 +339,15 @@ No port accepts a transfer while the logic behind it is in reset. Because both r
 Latency and throughput
 ----------------------
 
-These figures describe the implementation. The latency script measures all of them. The testbench checks the uncontended restart at the ports: a ray that crosses into a cached leaf under the same lower node, alone in the tile, tests its first voxel in the new leaf at most 8 cycles after its last test in the old one (the step that leaves the leaf, then the 7 cycles below).
+These figures describe the implementation. The latency script measures the restart, fill and descent figures. The testbench checks the engine's step rate, the miss, wake-up and waiting bounds, and the uncontended restart at the ports: a ray that crosses into a cached leaf under the same lower node, alone in the tile, tests its first voxel in the new leaf at most 8 cycles after its last test in the old one (the step that leaves the leaf, then the 7 cycles below).
 
 * A descent from a slice through the shared upper level returns within 8 cycles when no other descent wants the same bank in the same cycle. Descents to the same word in the same cycle share one read. Each other descent that wants the same bank in the same cycle adds one cycle.
-* A ray that leaves a leaf tests its first voxel in the next leaf within 7 cycles, when the next leaf lies under the same cached lower node, the leaf is cached, the SRAM ports are free and its engine's standby register is empty. Each other restart that wants the same SRAM port in the same cycle adds one cycle. A fill word waits at most 2 cycles for a port that restarts hold.
+* A ray that leaves a leaf tests its first voxel in the next leaf within 7 cycles, when the next leaf lies under the same cached lower node, the leaf is cached, the SRAM ports are free and its engine's standby register is empty. Each other restart that wants the same SRAM port in the same cycle adds one cycle. A fill word waits at most 2 cycles for a port that restarts hold. The bound also needs room for two entries in the slice's miss queue, and no other ray's miss may have claimed the lower-node or leaf slot that the restart reads, because either holds the lookup until it clears.
+* An engine tests one voxel of its ray in every cycle, from the ray's second test in a leaf until it hits, misses or leaves the leaf.
 * An engine never waits for the restart pipeline: a ray that leaves a leaf while the pipeline cannot take it is written back to its ray record and queued, so engines, standby registers and the pipeline cannot block each other.
 * A ray's first voxel in a leaf is tested in the standby register, so that an engine that starts the ray steps to its second voxel in its first cycle.
+* A miss waits for no fill of another node, unless that node holds the cache slot that the missing node takes. A ray that starts inside the volume with its upper node cached, and is transferred at least 100 cycles after the ray before it, has its lower-node or leaf miss requested within 80 cycles of its transfer while ``fetch_req_ready`` is high, if the slot that the missing node takes is not being filled, whatever other fills the rays of its slice wait for. A slice sets up one ray at a time, so a ray that follows others closely waits for their setup as well. Both caches of a slice are direct-mapped. A lower node whose word address is ``n`` (its byte address divided by 16) takes slot ``n[7:3] ^ n[12:8]`` of 32. A leaf takes slot ``{v[2][4:3], v[1][4:3], v[0][4:3]} ^ (lower << 1)`` of 64, where ``v`` is any voxel of the leaf and ``lower`` is its lower node's slot, so the 64 leaves of a block of 4 x 4 x 4 take different slots.
+* With no other ray waiting in its slice, a ray that waits on a fill requests its next node, or tests its first voxel in the leaf, within 40 cycles of the fill's last word.
+* Rays waiting in a slice are served in turn, so later rays cannot hold one back indefinitely. In the testbench's workload run, no ray stays in the tile for more than 16,384 cycles.
 
 Throughput is voxel tests per engine per core cycle. The testbench's workload run writes ``SNAPSHOT`` once every slice has rays to spare and again before the stream ends, and prints ``FIGURE steps_per_engine_cycle`` as the ``STEPS`` difference over the ``CYCLES`` difference times 4 times the engines per slice. Fetch misses in the window count. At the end of the run ``STEPS`` equals the reference model's total step count.

@@ -146,7 +146,7 @@ The restart loop is the critical path. A ray that leaves a leaf under a cached l
    * - 2
      - read the lower-node SRAM
    * - 3
-     - masked popcount plus the stored count, and the child bit; compare the leaf against all 64 leaf tags
+     - masked popcount plus the stored count, and the child bit; compare the leaf against all 64 leaf tags and keep its own slot's result
    * - 4
      - add the child base, pick the registered leaf match
    * - 5
@@ -230,7 +230,7 @@ Throughput is voxel tests per engine per core cycle, with the first-voxel tests 
 Misses and fills
 ~~~~~~~~~~~~~~~~
 
-A miss allocates a cache slot, merges later misses on the same node and parks its rays until the fill is written. A slot is not reused while a ray still depends on it. L1 answers in request order, and the tile grants one credit for each free entry of its 8-entry response buffer, so a fill is never refused. The fill and replay protocol is model-checked with ``make model``: a message model of the slices, the fetch arbiter, L1 and the credits, and a cycle model of the restart pipeline with its tag tables, fills, evictions, engines and standby registers. The models' scope and results are documented beside them.
+Both caches of a slice are direct-mapped: a lower node's slot folds two fields of its address together, and a leaf's slot is its place in a block of 4 x 4 x 4 leaves folded with its lower node's slot. The interface specification (Latency and throughput) gives both formulas. A miss allocates the slot, merges later misses on the same node and parks its rays until the fill is written. A slot is not reused while a ray still depends on it. L1 answers in request order, and the tile grants one credit for each free entry of its 8-entry response buffer, so a fill is never refused. The fill and replay protocol is model-checked with ``make model``: a message model of the slices, the fetch arbiter, L1 and the credits, and a cycle model of the restart pipeline with its tag tables, fills, evictions, engines and standby registers. The models' scope and results are documented beside them.
 
 The root table and a cache flush change only while the tile is idle, and every accepted write to root entry i also clears the valid tag of upper slot i. The interface specification (Registers) gives the rules as you see them at the port.
 

@@ -17,6 +17,7 @@ runs=(
   "+test=root_table +seed=6"
   "+test=phase +seed=7"
   "+test=registers +seed=8"
+  "+test=latency +seed=9"
 )
 
 # pick the runs

@@ -203,6 +203,30 @@ module vtu_tb;
   longint race_arrival_edge = -1;
   longint race_record_edge = -1;
 
+  // time each ray spends in the tile, from its transfer to its record's
+  localparam longint STAY_BOUND = 16384;
+  typedef struct packed {
+    logic [15:0] tag;
+    longint      at;
+  } arrival_t;
+  longint accepted_at [logic [15:0]];
+  arrival_t arrivals [$];
+  bit stay_judged = 1'b0;
+  longint longest_stay = 0;
+  logic [15:0] longest_stay_tag = '0;
+
+  // event times that the latency run judges
+  bit events_kept = 1'b0;
+  longint node_requested [logic [35:0]];
+  longint word_answered [logic [35:0]];
+  longint ray_recorded [logic [15:0]];
+  logic [207:0] kept_ray [logic [15:0]];
+  longint transfer_gap [logic [15:0]];
+  longint ready_low [$];
+
+  // first answer to each word since the root table and the caches were last cleared
+  longint word_kept [logic [35:0]];
+
   // coverage of the traversal cases
   int tally_hits = 0;
   int tally_misses = 0;
@@ -340,6 +364,7 @@ module vtu_tb;
       run_read_channel();
     end
     check_axi_stall();
+    watch_stays();
     if (expected.size() < inflight_floor)
       inflight_floor = expected.size();
   end
@@ -353,6 +378,7 @@ module vtu_tb;
       root_key[i] = '0;
       root_node[i] = '0;
     end
+    word_kept.delete();
   endfunction
 
   function automatic void check_core_reset();
@@ -476,6 +502,13 @@ module vtu_tb;
       fail($sformatf("bench reused tag %0d while it is in flight", tag));
     expected[tag] = result;
     sent_ray[tag] = ray;
+    accepted_at[tag] = cycle;
+    if (stay_judged)
+      arrivals.push_back('{tag, cycle});
+    if (events_kept) begin
+      kept_ray[tag] = ray;
+      transfer_gap[tag] = cycle - last_accept_cycle;
+    end
     last_progress = cycle;
     last_accept_cycle = cycle;
     if (race_active && tag == race_tag)
@@ -548,8 +581,38 @@ module vtu_tb;
     if (record !== expected[tag].record)
       fail($sformatf("tag %0d: expected %s, got %s; ray %s", tag, describe_record(expected[tag].record),
                      describe_record(record), describe_ray(sent_ray[tag])));
+    judge_stay(tag);
+    if (events_kept)
+      ray_recorded[tag] = cycle;
     expected.delete(tag);
     sent_ray.delete(tag);
+  endfunction
+
+  function automatic void judge_stay(logic [15:0] tag);
+    longint stay;
+    if (!accepted_at.exists(tag))
+      return;
+    stay = cycle - accepted_at[tag];
+    if (stay > longest_stay) begin
+      longest_stay = stay;
+      longest_stay_tag = tag;
+    end
+    if (stay_judged && stay > STAY_BOUND)
+      fail($sformatf("tag %0d stayed %0d cycles in the tile, bound %0d; ray %s", tag, stay, STAY_BOUND,
+                     describe_ray(sent_ray[tag])));
+  endfunction
+
+  // Flag the oldest ray in the tile once it passes the bound, before its record comes
+  function automatic void watch_stays();
+    if (!stay_judged)
+      return;
+    while (arrivals.size() > 0 && !(expected.exists(arrivals[0].tag) && accepted_at[arrivals[0].tag] == arrivals[0].at))
+      void'(arrivals.pop_front());
+    if (arrivals.size() > 0 && cycle - arrivals[0].at > STAY_BOUND) begin
+      fail($sformatf("tag %0d is still in the tile %0d cycles after its transfer, bound %0d; ray %s", arrivals[0].tag,
+                     cycle - arrivals[0].at, STAY_BOUND, describe_ray(sent_ray[arrivals[0].tag])));
+      void'(arrivals.pop_front());
+    end
   endfunction
 
   function automatic void take_records();
@@ -582,6 +645,8 @@ module vtu_tb;
       entry.due = last_due + 1;
     last_due = entry.due;
     fetch_queue.push_back(entry);
+    if (events_kept && !node_requested.exists(node))
+      node_requested[node] = cycle;
     fetches_total++;
     fetches_since_reset++;
     if (node - watch_node < watch_words)
@@ -602,6 +667,8 @@ module vtu_tb;
     end
     if (!core_judging) begin
       fetch_req_ready = 1'b0;
+      if (events_kept)
+        ready_low.push_back(cycle);
       return;
     end
 
@@ -625,6 +692,8 @@ module vtu_tb;
     if (request_held && !(fetch_req_valid && fetch_req_addr == request_held_address))
       fail("a fetch request was dropped or changed before its transfer");
     fetch_req_ready = ready_pattern(fetch_ready_percent, fetch_stall);
+    if (events_kept && !fetch_req_ready)
+      ready_low.push_back(cycle);
     request_held = fetch_req_valid && !fetch_req_ready;
     request_held_address = fetch_req_addr;
     if (fetch_req_valid && fetch_req_ready)
@@ -634,6 +703,11 @@ module vtu_tb;
     if (fetch_queue.size() > 0 && fetch_queue[0].due <= cycle && fetch_credits > 0 && odds(response_percent)) begin
       fetch_rsp_valid = 1'b1;
       fetch_rsp_data = read_word(fetch_queue[0].address[39:4]);
+      if (events_kept) begin
+        word_answered[fetch_queue[0].address[39:4]] = cycle;
+        if (!word_kept.exists(fetch_queue[0].address[39:4]))
+          word_kept[fetch_queue[0].address[39:4]] = cycle;
+      end
       fetch_credits--;
       void'(fetch_queue.pop_front());
     end
@@ -788,6 +862,8 @@ module vtu_tb;
   function automatic void finish_write();
     if (!write_aborted && write_response == OKAY && write_root_entry >= 0)
       apply_root_write(write_root_entry, write_root_field, write_data);
+    if (!write_aborted && write_response == OKAY && write_address == REG_CONTROL && (write_data & FLUSH) != 0)
+      word_kept.delete();
     if (!write_check)
       return;
     if (write_aborted)
@@ -984,6 +1060,7 @@ module vtu_tb;
     root_valid[entry] = root_registers[entry][ROOT_KEY][31];
     root_key[entry] = root_registers[entry][ROOT_KEY][5:0];
     root_node[entry] = {root_registers[entry][ROOT_HIGH][3:0], root_registers[entry][ROOT_LOW]};
+    word_kept.delete();
   endfunction
 
   task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected_response,
@@ -1165,6 +1242,28 @@ module vtu_tb;
     end
   endfunction
 
+  // Cache slots of a slice
+  // A lower node's slot folds its address bits 7:3 with bits 12:8. A leaf's
+  // slot is its place in a block of 4 x 4 x 4 leaves, folded with the slot of
+  // its lower node.
+  localparam int KIND_LOWER = 1;
+  localparam int KIND_LEAF = 2;
+  int node_kind [logic [35:0]];
+  logic [5:0] node_slot [logic [35:0]];
+  logic [35:0] leaf_parent [logic [35:0]];
+
+  function automatic void note_lower(logic [35:0] lower);
+    node_kind[lower] = KIND_LOWER;
+    node_slot[lower] = {1'b0, lower[7:3] ^ lower[12:8]};
+  endfunction
+
+  // leaf at corner {z, y, x} under the given lower node
+  function automatic void note_leaf(logic [35:0] leaf, logic [35:0] lower, logic [35:0] corner);
+    node_kind[leaf] = KIND_LEAF;
+    node_slot[leaf] = {corner[28:27], corner[16:15], corner[4:3]} ^ {lower[7:3] ^ lower[12:8], 1'b0};
+    leaf_parent[leaf] = lower;
+  endfunction
+
   // lower node at corner {z, y, x} over the given leaf cells; density below 0 picks one for each leaf
   function automatic void build_lower(logic [35:0] address, logic [511:0] leaf_cells, logic [35:0] corner, int density,
                                       logic [35:0] leaf_block);
@@ -1172,6 +1271,7 @@ module vtu_tb;
     logic [511:0] mask;
     int n;
     write_node(address, 8, {3584'd0, leaf_cells}, leaf_block);
+    note_lower(address);
     n = 0;
     for (int l = 0; l < 512; l++) begin
       if (leaf_cells[l]) begin
@@ -1187,6 +1287,7 @@ module vtu_tb;
           leaf_corners.push_back(leaf_corner);
           leaf_nodes.push_back(leaf_block + 36'(5 * n));
         end
+        note_leaf(leaf_block + 36'(5 * n), address, leaf_corner);
         n++;
       end
     end
@@ -2050,6 +2151,559 @@ module vtu_tb;
     end
   endtask
 
+  // Latency bounds at the ports
+  // In the miss and wake-up cases L1 answers every request 300 cycles later, so
+  // that a fill outlasts the work of the other rays in the case. A case places
+  // its rays in one slice by padding the stream to the start of that slice's
+  // group of the dispatcher, and in chosen ray slots by the padding rays sent
+  // just ahead of them, since a slice gives each new ray its lowest free slot.
+  // Each ray of a case otherwise follows the ray before it by MISS_SPACING
+  // cycles or more, so that its miss is judged. A ray right behind padding rays
+  // waits for their setup, and its miss is printed and not judged.
+  localparam int MISS_BOUND = 80;
+  localparam int MISS_SPACING = 100;
+  localparam int WAKE_BOUND = 40;
+  localparam int LATENCY_FETCH = 300;
+  localparam int DISPATCH_GROUP = 8;
+  localparam logic [35:0] NO_NODE = '1;
+
+  // lower nodes of the latency scene
+  // The home and third nodes differ only in address bit 29, so they share a
+  // lower-node slot, and a miss on one waits while the other fills.
+  localparam logic [35:0] HOME_LOWER = 36'h2_0000_0000;
+  localparam logic [35:0] SECOND_LOWER = 36'h2_1000_0008;
+  localparam logic [35:0] THIRD_LOWER = 36'h2_2000_0000;
+  localparam logic [35:0] WALK_LOWER = 36'h2_3000_0000;
+  localparam int WALK_CELL = 1 + 8 + 64;
+
+  logic [35:0] latency_upper [4];
+  logic [35:0] home_leaf [8];
+  logic [35:0] second_leaf [2];
+  logic [35:0] third_leaf [2];
+  logic [35:0] walk_leaf = '0;
+
+  // one wait of a ray that a case times; a wait with no next node only marks the fill as awaited
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [1:0]  slice;
+    logic [35:0] miss;
+    logic [35:0] fill;
+    logic [6:0]  fill_words;
+    logic [35:0] next;
+  } watch_t;
+  watch_t watched [$];
+
+  // Latency scene: full leaves in regions 0 to 2, and one leaf in region 3 whose only active voxel is its far corner
+  function automatic void build_latency_scene();
+    logic [4095:0] cells;
+    logic [511:0] leaf_cells;
+    logic [511:0] mask;
+    clear_volume();
+    leaf_corners.delete();
+    leaf_nodes.delete();
+    node_kind.delete();
+    node_slot.delete();
+    leaf_parent.delete();
+    next_node = 36'h3_0000_0000;
+    next_value = '0;
+    special_corner = '1;
+    collect_targets = 1'b1;
+
+    // region 0: one lower node over a row of 8 leaves along x
+    latency_upper[0] = allocate(64);
+    cells = '0;
+    cells[0] = 1'b1;
+    write_node(latency_upper[0], 64, cells, HOME_LOWER);
+    leaf_cells = '0;
+    for (int l = 0; l < 8; l++)
+      leaf_cells[l] = 1'b1;
+    build_lower(HOME_LOWER, leaf_cells, {12'd0, 12'd0, 12'd0}, 1000, allocate(5 * 8));
+    for (int l = 0; l < 8; l++)
+      home_leaf[l] = leaf_nodes[l];
+
+    // regions 1 and 2: two lower nodes each, one leaf under each
+    latency_upper[1] = allocate(64);
+    cells = '0;
+    cells[0] = 1'b1;
+    cells[1] = 1'b1;
+    write_node(latency_upper[1], 64, cells, SECOND_LOWER);
+    leaf_cells = '0;
+    leaf_cells[0] = 1'b1;
+    build_lower(SECOND_LOWER, leaf_cells, {12'd0, 12'd0, 12'd1024}, 1000, allocate(5));
+    build_lower(SECOND_LOWER + 36'd8, leaf_cells, {12'd0, 12'd0, 12'd1088}, 1000, allocate(5));
+    second_leaf = '{leaf_nodes[8], leaf_nodes[9]};
+    latency_upper[2] = allocate(64);
+    write_node(latency_upper[2], 64, cells, THIRD_LOWER);
+    build_lower(THIRD_LOWER, leaf_cells, {12'd0, 12'd0, 12'd2048}, 1000, allocate(5));
+    build_lower(THIRD_LOWER + 36'd8, leaf_cells, {12'd0, 12'd0, 12'd2112}, 1000, allocate(5));
+    third_leaf = '{leaf_nodes[10], leaf_nodes[11]};
+
+    // region 3: a leaf that a diagonal walk crosses from corner to corner, at leaf cell (1, 1, 1)
+    latency_upper[3] = allocate(64);
+    cells = '0;
+    cells[0] = 1'b1;
+    write_node(latency_upper[3], 64, cells, WALK_LOWER);
+    walk_leaf = allocate(5);
+    leaf_cells = '0;
+    leaf_cells[WALK_CELL] = 1'b1;
+    write_node(WALK_LOWER, 8, {3584'd0, leaf_cells}, walk_leaf);
+    note_lower(WALK_LOWER);
+    note_leaf(walk_leaf, WALK_LOWER, {12'd8, 12'd8, 12'd3080});
+    mask = '0;
+    mask[511] = 1'b1;
+    write_leaf(walk_leaf, next_value, mask);
+    next_value = next_value + 20'd1;
+  endfunction
+
+  // ray along a row of leaves, from x + 3.5 onwards
+  function automatic logic [207:0] row_ray(real x);
+    return ray_through(x + 3.5, 3.5, 3.5, 0.6, 0.3, 0.2, 0.0, 0.0, -1.0);
+  endfunction
+
+  // ray that misses in setup and leaves its slot at once
+  function automatic logic [207:0] padding_ray();
+    return make_ray(-512, 512, 512, 0, 4096, 0, 0, T_INF);
+  endfunction
+
+  // ray from near the low corner of the walk leaf to its active far corner
+  // With `skip` set the ray starts in the empty cell beside the leaf and skips
+  // that cell first, so that it reaches the leaf later than a ray sent with it.
+  function automatic logic [207:0] walk_ray(real offset, bit skip);
+    logic [207:0] ray;
+    trace_t result;
+    if (skip)
+      ray = ray_through(3079.5, 8.2 + offset, 8.1 + offset, 1.0, 1.0, 1.0, 0.0, 0.0, -1.0);
+    else
+      ray = ray_through(3080.4 + offset, 8.3 + offset, 8.2, 1.0, 1.0, 1.0, 0.0, 0.0, -1.0);
+    result = trace(ray);
+    if (!result.hit || result.leaf_visits != 1 || result.steps < 20 || (result.skips_of_8 != 0) != skip)
+      fail($sformatf("step rate: the walk ray gives %s after %0d steps and %0d skips", describe_record(result.record),
+                     result.steps, result.skips_of_8));
+    return ray;
+  endfunction
+
+  // Queue a ray once no ray has entered the tile for MISS_SPACING cycles
+  task automatic send_spaced(input logic [207:0] ray);
+    while (ray_queue.size() > 0 || ray_valid || cycle - last_accept_cycle < longint'(MISS_SPACING))
+      @(posedge clk);
+    ray_queue.push_back(ray);
+  endtask
+
+  // Pad the stream so that the rays start a group of the given slice
+  task automatic send_to_slice(input logic [207:0] rays [$], input int slice);
+    while ((int'(rays_since_reset) + ray_queue.size()) % (4 * DISPATCH_GROUP) != DISPATCH_GROUP * slice)
+      ray_queue.push_back(padding_ray());
+    drain("latency padding");
+    foreach (rays[i]) begin
+      if (i == 0)
+        send_spaced(rays[i]);
+      else
+        ray_queue.push_back(rays[i]);
+    end
+  endtask
+
+  function automatic void watch(logic [207:0] ray, int slice, logic [35:0] miss, logic [35:0] fill, int fill_words,
+                                logic [35:0] next);
+    watched.push_back('{ray[15:0], 2'(slice), miss, fill, 7'(fill_words), next});
+  endfunction
+
+  function automatic void begin_case();
+    watched.delete();
+    node_requested.delete();
+    word_answered.delete();
+  endfunction
+
+  // cycle of the last word of a fill, or -1 when a word never came
+  function automatic longint last_answer(logic [35:0] node, int words);
+    longint last;
+    last = -1;
+    for (int w = 0; w < words; w++) begin
+      if (!word_answered.exists(node + 36'(w)))
+        return -1;
+      if (word_answered[node + 36'(w)] > last)
+        last = word_answered[node + 36'(w)];
+    end
+    return last;
+  endfunction
+
+  // A watched ray of the same slice that was in the tile at `at` and did not wait on `fill`, or -1
+  function automatic int other_waiting(int index, logic [35:0] fill, longint at);
+    bit same;
+    foreach (watched[j]) begin
+      if (watched[j].tag == watched[index].tag || watched[j].slice != watched[index].slice)
+        continue;
+      if (!accepted_at.exists(watched[j].tag) || accepted_at[watched[j].tag] > at)
+        continue;
+      if (ray_recorded.exists(watched[j].tag) && ray_recorded[watched[j].tag] <= at)
+        continue;
+      same = 1'b0;
+      foreach (watched[k])
+        if (watched[k].tag == watched[j].tag && (watched[k].miss == fill || watched[k].fill == fill))
+          same = 1'b1;
+      if (!same)
+        return j;
+    end
+    return -1;
+  endfunction
+
+  // Upper node of the root entry over a ray's first point, or NO_NODE
+  function automatic logic [35:0] start_upper(logic [207:0] ray);
+    longint voxel [3];
+    logic [5:0] key;
+    for (int a = 0; a < 3; a++)
+      voxel[a] = position(longint'(ray[183:160]), origin_of(ray, a), direction(inverse_of(ray, a)));
+    key = {voxel[2][11:10], voxel[1][11:10], voxel[0][11:10]};
+    for (int i = 0; i < 16; i++)
+      if (root_valid[i] && root_key[i] == key)
+        return root_node[i];
+    return NO_NODE;
+  endfunction
+
+  function automatic bit starts_inside(logic [207:0] ray);
+    longint voxel;
+    for (int a = 0; a < 3; a++) begin
+      voxel = position(longint'(ray[183:160]), origin_of(ray, a), direction(inverse_of(ray, a)));
+      if (voxel < 0 || voxel >= SIDE)
+        return 1'b0;
+    end
+    return longint'(ray[183:160]) < longint'(ray[207:184]);
+  endfunction
+
+  // every word of the node answered before the given cycle
+  function automatic bit node_kept(logic [35:0] node, int words, longint cutoff);
+    for (int w = 0; w < words; w++)
+      if (!word_kept.exists(node + 36'(w)) || word_kept[node + 36'(w)] >= cutoff)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Fill in the slot of `node` between `from` and `to`, or NO_NODE
+  // Requests carry no slice, so a fill of the same slot in any slice counts.
+  // SLOT_MARGIN covers the cycles from a slot's claim to its request at the
+  // port, and from the last word at the port to the slot's write.
+  localparam longint SLOT_MARGIN = 8;
+
+  function automatic logic [35:0] slot_filler(logic [35:0] node, bit count_own, longint from, longint to);
+    longint last;
+    foreach (node_kind[other]) begin
+      if ((other == node && !count_own) || node_kind[other] != node_kind[node] || node_slot[other] != node_slot[node])
+        continue;
+      if (!node_requested.exists(other) || node_requested[other] - SLOT_MARGIN > to)
+        continue;
+      last = last_answer(other, (node_kind[other] == KIND_LEAF) ? 5 : 8);
+      if (last < 0 || last + SLOT_MARGIN >= from)
+        return other;
+    end
+    return NO_NODE;
+  endfunction
+
+  // Why a miss stands outside the miss bound, or an empty string when the bound applies
+  function automatic string miss_excuse(logic [15:0] tag, logic [35:0] miss, longint requested);
+    logic [207:0] ray;
+    logic [35:0] upper;
+    logic [35:0] filler;
+    logic [35:0] parent;
+    longint from;
+    longint to;
+    int low;
+    ray = kept_ray[tag];
+    from = accepted_at[tag];
+    to = (requested < from + longint'(MISS_BOUND)) ? requested : from + longint'(MISS_BOUND);
+    if (transfer_gap[tag] < longint'(MISS_SPACING))
+      return $sformatf("transferred %0d cycles after the ray before it", transfer_gap[tag]);
+    if (!starts_inside(ray))
+      return "it starts outside the volume";
+    upper = start_upper(ray);
+    if (upper == NO_NODE || !node_kept(upper, 64, from))
+      return "its upper node was not cached at its transfer";
+    low = 0;
+    foreach (ready_low[i])
+      if (ready_low[i] >= from && ready_low[i] <= to)
+        low++;
+    if (low > 0)
+      return $sformatf("fetch_req_ready was low in %0d of its cycles", low);
+    if (!node_kind.exists(miss))
+      return $sformatf("the bench has no slot for node %09h", miss);
+    filler = slot_filler(miss, 1'b0, from, to);
+    if (filler != NO_NODE)
+      return $sformatf("its slot %0d was filling node %09h", node_slot[miss], filler);
+    if (node_kind[miss] == KIND_LEAF) begin
+      parent = leaf_parent[miss];
+      filler = slot_filler(parent, 1'b1, from, to);
+      if (filler != NO_NODE)
+        return $sformatf("the slot %0d of its lower node %09h was filling node %09h", node_slot[parent], parent, filler);
+    end
+    return "";
+  endfunction
+
+  // Judge every wait of the case
+  // The miss bound runs from the ray's transfer to the request of its first
+  // miss. It holds for a ray that starts inside the volume under a cached upper
+  // node, enters the tile MISS_SPACING cycles or more after the ray before it,
+  // sees fetch_req_ready high and finds no fill in the slot that its node takes.
+  // A miss outside these conditions is printed and not judged. The wake-up bound
+  // runs from the last word of the fill that the ray waited on to its next
+  // request, and holds only while no other ray of the slice waits, so a wait
+  // that overlaps another ray's is printed and not judged.
+  function automatic void judge_case(string name);
+    watch_t entry;
+    longint last;
+    longint gap;
+    int other;
+    string excuse;
+    foreach (watched[i]) begin
+      entry = watched[i];
+      if (!accepted_at.exists(entry.tag) || !ray_recorded.exists(entry.tag))
+        continue;
+      if (entry.miss != NO_NODE) begin
+        if (!node_requested.exists(entry.miss)) begin
+          fail($sformatf("%s: tag %0d never requested its miss, node %09h", name, entry.tag, entry.miss));
+        end else begin
+          gap = node_requested[entry.miss] - accepted_at[entry.tag];
+          excuse = miss_excuse(entry.tag, entry.miss, node_requested[entry.miss]);
+          if (excuse != "") begin
+            note($sformatf("%s: tag %0d in slice %0d requested node %09h %0d cycles after its transfer; not judged, %s",
+                           name, entry.tag, entry.slice, entry.miss, gap, excuse));
+          end else begin
+            note($sformatf("%s: tag %0d in slice %0d requested node %09h %0d cycles after its transfer, bound %0d", name,
+                           entry.tag, entry.slice, entry.miss, gap, MISS_BOUND));
+            if (gap > MISS_BOUND)
+              fail($sformatf("%s: miss bound broken, tag %0d requested node %09h %0d cycles after its transfer, bound %0d",
+                             name, entry.tag, entry.miss, gap, MISS_BOUND));
+          end
+        end
+      end
+      if (entry.fill != NO_NODE && entry.next != NO_NODE) begin
+        last = last_answer(entry.fill, int'(entry.fill_words));
+        if (last < 0 || !node_requested.exists(entry.next)) begin
+          fail($sformatf("%s: tag %0d never had fill %09h or never requested node %09h", name, entry.tag, entry.fill,
+                         entry.next));
+          continue;
+        end
+        gap = node_requested[entry.next] - last;
+        other = other_waiting(i, entry.fill, last);
+        if (other >= 0) begin
+          note($sformatf("%s: tag %0d requested node %09h %0d cycles after the last word of %09h; not judged, tag %0d waited too",
+                         name, entry.tag, entry.next, gap, entry.fill, watched[other].tag));
+        end else begin
+          note($sformatf("%s: tag %0d requested node %09h %0d cycles after the last word of %09h, bound %0d", name,
+                         entry.tag, entry.next, gap, entry.fill, WAKE_BOUND));
+          if (gap > WAKE_BOUND)
+            fail($sformatf("%s: wake-up bound broken, tag %0d requested node %09h %0d cycles after the last word of %09h, bound %0d",
+                           name, entry.tag, entry.next, gap, entry.fill, WAKE_BOUND));
+        end
+      end
+    end
+  endfunction
+
+  // Two rays in one slice: the second follows once the first has requested its node, or has left when it misses nothing
+  // The second also keeps MISS_SPACING cycles behind the first.
+  task automatic pair_case(input string name, input int slice, input int padding, input logic [207:0] first,
+                           input logic [207:0] second, input logic [35:0] first_node, input bit after_record);
+    logic [207:0] rays [$];
+    for (int i = 0; i < padding; i++)
+      rays.push_back(padding_ray());
+    rays.push_back(first);
+    send_to_slice(rays, slice);
+    if (after_record)
+      while (!ray_recorded.exists(first[15:0]))
+        @(posedge clk);
+    else
+      while (!node_requested.exists(first_node))
+        @(posedge clk);
+    wait_cycles(4);
+    send_spaced(second);
+    wait_idle(name);
+    judge_case(name);
+  endtask
+
+  // Three rays in one slice: the second and third follow the first's request by the given delays or more
+  // Each also keeps MISS_SPACING cycles behind the ray before it.
+  task automatic trio_case(input string name, input int slice, input logic [207:0] first, input logic [35:0] first_node,
+                           input logic [207:0] second, input int second_delay, input logic [207:0] third,
+                           input int third_delay);
+    longint origin;
+    send_to_slice('{first}, slice);
+    while (!node_requested.exists(first_node))
+      @(posedge clk);
+    origin = node_requested[first_node];
+    wait (cycle >= origin + longint'(second_delay));
+    send_spaced(second);
+    wait (cycle >= origin + longint'(third_delay));
+    send_spaced(third);
+    wait_idle(name);
+    judge_case(name);
+  endtask
+
+  // Step rate seen at the ports
+  // Three rays walk the same cached leaf through one engine. The first skips an
+  // empty cell on its way, and the second and third follow it so that each
+  // reaches the engine's other lane a few cycles after the ray before it starts
+  // to walk there. The delays come from each ray's record time when it is alone
+  // in the tile. Since a walking ray is tested in every cycle from its second
+  // test on, the first ray's record comes no later than when it walks alone,
+  // and the second ray's, which walks once the first has hit, follows the
+  // first's by no more than its own walk. A lost cycle in either walk instead
+  // costs the waiting ray's whole walk of about 20 tests. WALK_SLACK allows for
+  // the few cycles in which the rays' lookups meet before the walks.
+  localparam int WALK_DELAY = 6;
+  localparam int WALK_SLACK = 3;
+
+  // cycles from a lone ray's transfer to its record
+  task automatic time_alone(input logic [207:0] ray, input int slice, output longint taken);
+    send_to_slice('{ray}, slice);
+    wait_idle("step rate alone");
+    taken = ray_recorded[ray[15:0]] - accepted_at[ray[15:0]];
+  endtask
+
+  task automatic check_step_rate(input int slice);
+    logic [207:0] first;
+    logic [207:0] second;
+    logic [207:0] third;
+    longint first_alone;
+    longint direct_alone;
+    longint second_delay;
+    longint third_delay;
+    longint start;
+    longint first_taken;
+    longint second_after;
+    int walk;
+
+    // warm the slice's caches, then time both paths alone
+    time_alone(walk_ray(0.0, 1'b0), slice, direct_alone);
+    time_alone(walk_ray(0.0, 1'b1), slice, first_alone);
+    time_alone(walk_ray(0.0, 1'b0), slice, direct_alone);
+    walk = int'(trace(walk_ray(0.0, 1'b0)).steps);
+    second_delay = first_alone - direct_alone + longint'(WALK_DELAY);
+    third_delay = second_delay + longint'(walk - 1);
+    if (second_delay < 1) begin
+      fail($sformatf("step rate, slice %0d: the skip does not delay the first ray (%0d cycles alone, %0d direct)", slice,
+                     first_alone, direct_alone));
+      return;
+    end
+
+    // the three rays, each after the one before
+    first = walk_ray(0.0, 1'b1);
+    second = walk_ray(0.05, 1'b0);
+    third = walk_ray(0.1, 1'b0);
+    send_to_slice('{first}, slice);
+    while (!accepted_at.exists(first[15:0]))
+      @(posedge clk);
+    start = accepted_at[first[15:0]];
+    wait (cycle >= start + second_delay);
+    ray_queue.push_back(second);
+    wait (cycle >= start + third_delay);
+    ray_queue.push_back(third);
+    wait_idle("step rate");
+
+    // judge both walks that had a ray waiting beside them
+    first_taken = ray_recorded[first[15:0]] - accepted_at[first[15:0]];
+    second_after = ray_recorded[second[15:0]] - ray_recorded[first[15:0]];
+    note($sformatf("step rate, slice %0d: first walk %0d cycles to its record, %0d alone; second record %0d cycles after the first, walk of %0d tests",
+                   slice, first_taken, first_alone, second_after, walk));
+    if (first_taken > first_alone + longint'(WALK_SLACK))
+      fail($sformatf("step rate, slice %0d: a walk with a ray waiting beside it took %0d cycles to its record, %0d alone",
+                     slice, first_taken, first_alone));
+    if (second_after > longint'(walk - 1 + WALK_SLACK))
+      fail($sformatf("step rate, slice %0d: a walk of %0d tests with a ray waiting beside it ended %0d cycles after the walk before it",
+                     slice, walk, second_after));
+  endtask
+
+  task automatic run_latency();
+    logic [207:0] first;
+    logic [207:0] second;
+    logic [207:0] third;
+    for (int i = 0; i < 4; i++)
+      program_entry(i, 1'b1, 6'(i), latency_upper[i]);
+    events_kept = 1'b1;
+    fetch_latency_min = LATENCY_FETCH;
+    fetch_latency_max = LATENCY_FETCH;
+
+    // warm slice 0 with leaf 0 of the home node, and the top with the upper nodes of regions 1 and 2
+    note("latency: warm-up, L1 answers after 300 cycles");
+    begin_case();
+    first = row_ray(0.0);
+    watch(first, 0, NO_NODE, latency_upper[0], 64, HOME_LOWER);
+    watch(first, 0, NO_NODE, HOME_LOWER, 8, home_leaf[0]);
+    watch(first, 0, NO_NODE, home_leaf[0], 5, NO_NODE);
+    send_to_slice('{first}, 0);
+    first = row_ray(1088.0);
+    second = row_ray(2112.0);
+    watch(first, 1, NO_NODE, latency_upper[1], 64, SECOND_LOWER + 36'd8);
+    watch(first, 1, NO_NODE, SECOND_LOWER + 36'd8, 8, second_leaf[1]);
+    watch(first, 1, NO_NODE, second_leaf[1], 5, NO_NODE);
+    watch(second, 1, NO_NODE, latency_upper[2], 64, THIRD_LOWER + 36'd8);
+    watch(second, 1, NO_NODE, THIRD_LOWER + 36'd8, 8, third_leaf[1]);
+    watch(second, 1, NO_NODE, third_leaf[1], 5, NO_NODE);
+    send_to_slice('{first, second}, 1);
+    wait_idle("latency warm-up");
+    judge_case("warm-up");
+
+    // two leaf misses under a cached lower node, the first from ray slot 5
+    note("latency: two leaf misses in slice 0");
+    begin_case();
+    first = row_ray(16.0);
+    second = row_ray(24.0);
+    watch(first, 0, home_leaf[2], home_leaf[2], 5, NO_NODE);
+    watch(second, 0, home_leaf[3], home_leaf[3], 5, NO_NODE);
+    pair_case("leaf pair", 0, 5, first, second, home_leaf[2], 1'b0);
+
+    // a lower miss while a leaf miss from ray slot 4 waits
+    note("latency: a lower miss behind a leaf miss in slice 0");
+    begin_case();
+    first = row_ray(8.0);
+    second = row_ray(1024.0);
+    watch(first, 0, home_leaf[1], home_leaf[1], 5, NO_NODE);
+    watch(second, 0, SECOND_LOWER, SECOND_LOWER, 8, second_leaf[0]);
+    watch(second, 0, NO_NODE, second_leaf[0], 5, NO_NODE);
+    pair_case("lower after leaf", 0, 4, first, second, home_leaf[1], 1'b0);
+
+    // a leaf miss after a hit from ray slot 0
+    note("latency: a leaf miss after a hit in slice 0");
+    begin_case();
+    first = row_ray(0.0);
+    second = row_ray(32.0);
+    watch(second, 0, home_leaf[4], home_leaf[4], 5, NO_NODE);
+    pair_case("leaf after hit", 0, 0, first, second, NO_NODE, 1'b1);
+
+    // lower misses in slice 2 while one ray waits for another's slot
+    note("latency: three lower misses in slice 2");
+    begin_case();
+    first = row_ray(0.0);
+    second = row_ray(2048.0);
+    third = row_ray(1024.0);
+    watch(first, 2, HOME_LOWER, HOME_LOWER, 8, home_leaf[0]);
+    watch(first, 2, NO_NODE, home_leaf[0], 5, NO_NODE);
+    watch(second, 2, THIRD_LOWER, THIRD_LOWER, 8, third_leaf[0]);
+    watch(second, 2, NO_NODE, third_leaf[0], 5, NO_NODE);
+    watch(third, 2, SECOND_LOWER, SECOND_LOWER, 8, second_leaf[0]);
+    watch(third, 2, NO_NODE, second_leaf[0], 5, NO_NODE);
+    trio_case("three lower misses", 2, first, HOME_LOWER, second, 4, third, 60);
+
+    // leaf misses in slice 2: the second ray's leaf takes the slot of the first's, the third's the slot beside it
+    // The third lower node took the home node's slot in the case before, so the first ray misses the home node again.
+    note("latency: three leaf misses in slice 2");
+    begin_case();
+    first = row_ray(16.0);
+    second = row_ray(48.0);
+    third = row_ray(24.0);
+    watch(first, 2, HOME_LOWER, HOME_LOWER, 8, home_leaf[2]);
+    watch(first, 2, NO_NODE, home_leaf[2], 5, NO_NODE);
+    watch(second, 2, home_leaf[6], home_leaf[2], 5, home_leaf[6]);
+    watch(second, 2, NO_NODE, home_leaf[6], 5, NO_NODE);
+    watch(third, 2, home_leaf[3], home_leaf[3], 5, NO_NODE);
+    trio_case("three leaf misses", 2, first, home_leaf[2], second, 4, third, 230);
+
+    // step rate in every slice, with L1 back to its usual latency
+    fetch_latency_min = 16;
+    fetch_latency_max = 40;
+    note("latency: step rate of walks with a ray waiting beside them, every slice");
+    for (int slice = 0; slice < 4; slice++)
+      check_step_rate(slice);
+    events_kept = 1'b0;
+    check_counters("latency");
+  endtask
+
   task automatic check_coverage();
     note($sformatf("cases: %0d hits, %0d misses, %0d entered from outside, %0d with a zero direction, %0d clipped away",
                    tally_hits, tally_misses, tally_entered, tally_zero_direction, tally_clipped));
@@ -2263,6 +2917,7 @@ module vtu_tb;
     program_entry(0, 1'b1, 6'd0, upper_main);
     fetch_latency_min = 16;
     fetch_latency_max = 40;
+    stay_judged = 1'b1;
 
     // groups of 8 neighbouring rays on long walks inside the block
     group_size = 8;
@@ -2312,6 +2967,8 @@ module vtu_tb;
 
     drain("workload");
     wait_idle("workload");
+    note($sformatf("workload: longest stay in the tile %0d cycles (tag %0d), bound %0d", longest_stay, longest_stay_tag,
+                   STAY_BOUND));
     check_counters("workload");
     note($sformatf("workload: L1 took %0d fetches; filling every slice once takes %0d", fetches_since_reset, 64 + 4 * (8 + 5 * 64)));
     $display("FIGURE cycles %0d", cycle);
@@ -3081,6 +3738,8 @@ module vtu_tb;
     logic [4095:0] cells;
     if (test_name == "workload") begin
       build_workload_scene();
+    end else if (test_name == "latency") begin
+      build_latency_scene();
     end else begin
       build_traversal_scene(test_name != "root_table", (test_name == "traversal") ? 10 : ((test_name == "phase" || test_name == "registers") ? 6 : 8));
 
@@ -3136,6 +3795,7 @@ module vtu_tb;
         "root_table": run_root_table();
         "phase": run_phase();
         "registers": run_registers();
+        "latency": run_latency();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       finish_run();
