@@ -13,7 +13,11 @@ eco_fix_clock_slew 60
 # Repair slew, setup and hold on the extracted wires
 eco_repair_timing $hold_cells
 
-# Place the changes and route them globally
+# Place the changes and route every net again
+# With only the changed nets' wires taken off, the detailed route of run R5
+# reached 1.66 million violations at 30% of its first pass (39 GB) on the
+# slice, as in run E1, so every wire goes and the router starts from the
+# global route's guides.
 eco_legalize $masters
-eco_finish $places 3000
+eco_finish $places 0
 save_stage eco
