@@ -63,7 +63,7 @@ Mutants passed the bar (26 of 30 and 15 of 20), and the check names its survivor
 
 Each survivor was then worked through against the RTL and the specification, and run on the bench in a mutated copy (the north-west slice only, as the check mutates it) with the workload, two traversal seeds and a back-pressure seed. None was killed, and no test was added:
 
-- equivalent, by reasoning (and for survivor 3 by a scripted check of the specification's formulas on 2 million random rays): 3 (the entry axis is clamped to the same constant either way), 97 (``read_waited`` is masked by ``held_valid``, which resets in the same cycle), 101 (``clip_time`` loaded early is overwritten before it is read);
+- equivalent, by reasoning (and for survivor 3 by a scripted check of the specification's formulas on 2 million random rays): 3 (the entry axis is clamped to the same constant either way), 97 (``read_waited`` is masked by ``held_valid``, which resets in the same cycle; this verdict is wrong, see `bench_latency_checks.rst`_), 101 (``clip_time`` loaded early is overwritten before it is read);
 - visible only as scheduling that the specification leaves free: 6 and 22 (a miss waits and retries instead of taking a slot; workload figure 1.0062 for 22 against 1.0088), 17 (the round-robin pointer of one slice's records moves every cycle; records may leave in any order), 92 (extra retries, 1.0086), 102 (rays from the ray store hold back while stage 3 is full, 1.0094), 107 (a ray waits on a fill for another node instead of retrying; every record still matched).
 
 The second group can be caught only once the specification bounds the time from a miss to the ray's next voxel test, or the throughput of a workload with misses; until then these survivors stand as a listed weakness of the bench. The same work measured the bench's nine runs at 56.5 s together on a loaded machine (traversal alone 18.2 s), over the 40 s that the bench is held to; an unloaded measurement has not been made.
@@ -71,3 +71,4 @@ The second group can be caught only once the specification bounds the time from 
 The power grid's change took the IR drop from 4.92% to 0.28% on VSS. The global route's repair brought the hold misses from 844 endpoints to 96 and the clock-slew misses from 262 pins to 9, but the worst setup path, the fill head's fan-out into the leaf-mask SRAMs, is where it was (`slice_route_r4.rst`_).
 
 .. _slice_route_r4.rst: slice_route_r4.rst
+.. _bench_latency_checks.rst: bench_latency_checks.rst
