@@ -108,20 +108,22 @@ proc report_clock_groups {slice_pins srams} {
   arrival_spread "SRAMs" [lmap entry $srams { timing_pin [[lindex $entry 0] findITerm clk] }]
 }
 
-# Read a hardened block's insertion delay at a pin from its slow Liberty
-# The view gives the latest register inside the block as the pin's
-# max_clock_tree_path, and the rising edge is the one that clocks them.
+# Read a hardened block's insertion delay from its slow views
+# The block's port budgets count from its registers' mean clock arrival, so
+# the top's boundary registers are balanced to that, which the views record.
+# The Liberty's max_clock_tree_path gives the latest register instead, which
+# clocked the top about 170 ps after the slices' mean (run T8).
 proc insertion_delay {inst pin} {
   set name [[$inst getMaster] getName]
-  set channel [open [view_dir $name]/${name}_slow.lib]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start >= 0} {
-    set start [string first "max_clock_tree_path" $text $start]
+  set path [view_dir $name]/${name}_slow.latency
+  if {![file exists $path]} {
+    utl::error FLW 401 "no clock latency for $name/$pin in its views ($path)"
   }
-  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> delay]} {
-    utl::error FLW 401 "no max_clock_tree_path on $name/$pin in its slow view"
+  set channel [open $path]
+  set delay [string trim [read $channel]]
+  close $channel
+  if {![string is double -strict $delay]} {
+    utl::error FLW 402 "unreadable clock latency '$delay' in $path"
   }
   return $delay
 }

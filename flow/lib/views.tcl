@@ -42,6 +42,15 @@ read_sdc $sdc_func
 rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
 
+# Record the registers' mean clock arrival behind the clock pin
+# The port budgets count from it, so the next level up balances its own
+# boundary registers to it.
+set latency_file $views/${design}_$corner.latency
+set channel [open $latency_file w]
+puts $channel [format %.1f [mean_clock_arrival clk]]
+close $channel
+puts "flow: mean clock arrival [format %.1f [mean_clock_arrival clk]] ps in $latency_file"
+
 # Free the test controls, so that the model has the scan arcs as well
 unset_case_analysis [get_ports {scan_en test_mode}]
 

@@ -137,8 +137,8 @@ set stage_pins [lmap stage {2 3} { timing_pin [[$block findInst clk_top_$stage] 
 set step [expr {[get_property [lindex $stage_pins 1] arrival_max_rise] - [get_property [lindex $stage_pins 0] arrival_max_rise]}]
 puts [format "flow: stage delay %.1f ps" $step]
 
-# Delay every early branch to the latest register or slice register
-# The slices count with their own insertion delay, so either the top's trees
+# Delay every early branch to the latest top register or slice
+# A slice counts with its registers' mean clock arrival, so either the top's trees
 # or the slices' trunk get the chain that brings them level. clk_axi's chain
 # goes behind the divider's gate, whose enable has most of a cycle to spare.
 # A chain's first buffer takes over the wire and the load of the pin that it

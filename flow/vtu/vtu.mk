@@ -4,7 +4,8 @@ SLICE_VIEWS := $(BUILD)/vtu_slice/views
 SLICE_VIEW_STAGE ?= final
 SLICE_LEF := $(SLICE_VIEWS)/vtu_slice.lef
 SLICE_LIBS := $(foreach corner,slow fast typical,$(SLICE_VIEWS)/vtu_slice_$(corner).lib)
-SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_LIBS)
+SLICE_LATENCY := $(SLICE_VIEWS)/vtu_slice_slow.latency
+SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_LATENCY)
 TOP_FLOW := $(FLOW_LIB) flow/vtu/setup.tcl constraints/vtu/func.sdc $(SLICE_LEF)
 
 .PHONY: vtu-synth vtu-floorplan vtu-pdn vtu-place vtu-clock vtu-route vtu-eco vtu-eco-route vtu-final vtu-gds slice-views
@@ -35,7 +36,7 @@ $(SLICE_VIEWS)/vtu_slice_%.lib: $(SLICE_VIEWS)/views.inputs
 	BLOCK=vtu_slice STAGE=$(SLICE_VIEW_STAGE) CORNER=$* $(if $(SLICE_SPEF),SPEF=$(SLICE_SPEF)) $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(SLICE_VIEWS)/views_$*.log | $(SHOW)
 	test -s $@
 
-$(SLICE_VIEWS)/vtu_slice.lef: $(SLICE_VIEWS)/vtu_slice_slow.lib
+$(SLICE_VIEWS)/vtu_slice.lef $(SLICE_LATENCY): $(SLICE_VIEWS)/vtu_slice_slow.lib
 	test -s $@
 
 # Synthesize the top with the slice as a black box
@@ -60,8 +61,8 @@ $(BUILD)/vtu/pdn.inputs: $(BUILD)/vtu/floorplan.odb FORCE
 $(BUILD)/vtu/place.inputs: $(BUILD)/vtu/pdn.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) flow/vtu/place.tcl)
 
-$(BUILD)/vtu/clock.inputs: $(BUILD)/vtu/place.odb $(SLICE_LIBS) FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/clock.tcl flow/lib/clock_top.tcl flow/vtu/clock.tcl)
+$(BUILD)/vtu/clock.inputs: $(BUILD)/vtu/place.odb $(SLICE_LIBS) $(SLICE_LATENCY) FORCE
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_LATENCY) flow/lib/clock.tcl flow/lib/clock_top.tcl flow/vtu/clock.tcl)
 
 $(BUILD)/vtu/global_route.inputs: $(BUILD)/vtu/clock.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/global_route.tcl)
