@@ -333,6 +333,45 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - `slice_eco_e3.rst`_
 
+   * - E4
+     - ``vtu_slice``
+     - d787a6a, flow e92b977
+     - the ECO of R5 routed with only the changed nets' wires removed; stopped at 30% of the first pass
+     - 
+     - 
+     - 
+     - 
+     - 1,660,091 at 30% of the first pass, 38.5 GB
+     - 
+     - 
+     - `slice_route_r5.rst`_
+
+   * - R5
+     - ``vtu_slice``
+     - d787a6a, flow bfea7ab (every wire rerouted after the ECO)
+     - rebuilt from synthesis with make: as R4 through the detailed route, then the timing ECO, a detailed route of every net, extraction, GDS, views; sign-off's timing and layout checks
+     - -34.0 (extracted, sign-off), 46 endpoints; -148.0 before the ECO
+     - -319
+     - -37.7 at FF, 32 endpoints (sign-off)
+     - 0
+     - 0 (router); sign-off DRC not run
+     - 98,422 without fill and taps
+     - 
+     - `slice_route_r5.rst`_
+
+   * - T9
+     - ``vtu``
+     - d787a6a, flow 1d7c144
+     - synthesis to the clock tree on R5's final views, balanced to the slices' mean register arrival; global route started
+     - +1.4 after the clock stage; -183.7 on the first global route
+     - 0 after the clock stage
+     - 17 hold buffers in the clock stage
+     - 
+     - not run
+     - 42,937 after the clock stage
+     - 
+     - `top_clock_t9.rst`_
+
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
 .. _slice_place_s2.rst: slice_place_s2.rst
@@ -358,3 +397,5 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _slice_eco_e3.rst: slice_eco_e3.rst
 .. _flat_timing_t8.rst: flat_timing_t8.rst
 .. _top_signoff_t8.rst: top_signoff_t8.rst
+.. _slice_route_r5.rst: slice_route_r5.rst
+.. _top_clock_t9.rst: top_clock_t9.rst
