@@ -74,6 +74,8 @@ Sign-off's timing and layout checks
    fail slew/func/SS: 7 pins over; worst _101414_/B1 0.4025 ns (at most 0.32), _101315_/A3 0.4024 ns (at most 0.32)
    fail slew/func/TT: 65.685 ps (at most 60), u_leaf_cache.g_slot[33].tag_entry[5]_reg/CLK; 2 of 15272 pins over
    PASS  ir           2 of 2 items passed, 707 s
+   PASS  routing      6 of 6 items passed, 1501 s
+   SIGNOFF PARTIAL vtu_slice (not signed off): 11 passed; open: slack, clocks, electrical; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, drc, lvs, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +96,9 @@ Sign-off's timing and layout checks
      - 9 pins, worst 83.8 ps
      - 2 pins, worst 65.7 ps
    * - IR drop
+     - passed
+     - passed
+   * - routing (rules, opens, shorts)
      - passed
      - passed
 
