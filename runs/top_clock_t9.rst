@@ -41,4 +41,13 @@ The slice's views now record the mean clock arrival of its registers behind the 
 
 These are the clock stage's estimates on placement wires. Whether the slices and the top's boundary registers stay level on routed and extracted wires is for the flat timing of the routed top to show.
 
-The global-route stage was started on T9's clock database. Its first global route read -183.7 ps, worst from ``scan_in[18]`` straight into the south-west slice's chain, then ``u_node_fetch.miss_count[5]_reg`` into the tracking registers (-92.9 ps); T8 read -89.7 ps at the same point. The top was not routed in detail in this run.
+The global-route stage was started on T9's clock database. Its first global route read -183.7 ps, worst from ``scan_in[18]`` straight into the south-west slice's chain, then ``u_node_fetch.miss_count[5]_reg`` into the tracking registers (-92.9 ps); T8 read -89.7 ps at the same point. The stage's setup repair took it to -13.8 ps at 2 endpoints, worst at the clock divider's gate enable. Its hold repair then started from -146.4 ps at 2,445 endpoints (TNS -22.9 ns), worst from the slices' hit outputs into the hit merge's entry registers, and had made 10 moves in about ten minutes when the run was stopped to keep the machine free for a CI trial. T8's stage had ended at -39.0 ps with 817 hold buffers.
+
+::
+
+       final |       1 |      60 |        7 |      1 |     4 |    +0.0% |  -13.801 |   -10926.0 |      -16.1 |      2 | u_clock_divider.u_gate.u_icg/ENA
+   [INFO RSZ-0046] Found 2445 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -146.372 | -22929.695 | u_hit_merge.entry[819]_reg/D
+          10 |       2 |       9 |            0 |    +0.0% | -137.766 | -22446.518 | u_hit_merge.entry[772]_reg/D
+
+Why the hold misses into the hit merge are this large on the global route's wires, with the slices and the top level at the clock stage, has not been read from the paths yet: the slices' fast view puts their mean 292.1 ps behind the clock pin against 467.4 ps at SS, and the top's tree was balanced at SS only. The top was not routed in detail in this run.
