@@ -362,8 +362,8 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - T9
      - ``vtu``
      - d787a6a, flow 1d7c144
-     - synthesis to the clock tree on R5's final views, balanced to the slices' mean register arrival; global route started
-     - +1.4 after the clock stage; -183.7 on the first global route
+     - synthesis to the clock tree on R5's final views, balanced to the slices' mean register arrival; global-route stage stopped in its hold repair
+     - +1.4 after the clock stage; -183.7 on the first global route, -13.8 after its setup repair
      - 0 after the clock stage
      - 17 hold buffers in the clock stage
      - 
