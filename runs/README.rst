@@ -349,15 +349,15 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - R5
      - ``vtu_slice``
      - d787a6a, flow bfea7ab (every wire rerouted after the ECO)
-     - rebuilt from synthesis with make: as R4 through the detailed route, then the timing ECO, a detailed route of every net, extraction, GDS, views; sign-off's timing and layout checks
+     - rebuilt from synthesis with make: as R4 through the detailed route, then the timing ECO, a detailed route of every net, extraction, GDS, views; a whole sign-off run (OPEN: slack, clocks, electrical)
      - -34.0 (extracted, sign-off), 46 endpoints; -148.0 before the ECO
      - -319
      - -37.7 at FF, 32 endpoints (sign-off)
      - 0
-     - 0 (router); sign-off DRC not run
+     - 0 (router); sign-off DRC passes
      - 98,422 without fill and taps
-     - 
-     - `slice_route_r5.rst`_
+     - 13,788 cells (sign-off)
+     - `slice_route_r5.rst`_, `slice_signoff_r5.rst`_
 
    * - T9
      - ``vtu``
@@ -371,6 +371,18 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 42,937 after the clock stage
      - 
      - `top_clock_t9.rst`_
+   * - T10
+     - ``vtu``
+     - d787a6a, working tree of 11:05 to 12:35 (two trials of the clock stage, not kept)
+     - T9's placement, clock stage with three more balancing rounds on the global route's wires; stopped in the stage's hold repair
+     - -116.8 (T10a) and -19.5 (T10b) after the stage's setup repair, on the global route's wires
+     - 
+     - -151.1 at 3,883 endpoints (T10a), -121.5 at 3,640 (T10b) before hold repair
+     - 
+     - not run
+     - 
+     - 
+     - `top_clock_t10.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -399,3 +411,5 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _top_signoff_t8.rst: top_signoff_t8.rst
 .. _slice_route_r5.rst: slice_route_r5.rst
 .. _top_clock_t9.rst: top_clock_t9.rst
+.. _slice_signoff_r5.rst: slice_signoff_r5.rst
+.. _top_clock_t10.rst: top_clock_t10.rst
