@@ -371,6 +371,18 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 42,937 after the clock stage
      - 
      - `top_clock_t9.rst`_
+   * - R6
+     - ``vtu_slice``
+     - d787a6a, working tree of 12:40 (ECO margins, not kept)
+     - R5's routed database: the timing ECO with 40 ps setup and 15 ps hold margins (43 ps hold uncertainty at the SRAMs), a detailed route of every net, extraction, GDS
+     - -384.5 (final stage's extraction), TNS -53.9 ns: a hold buffer on the ray store's write-data fanout
+     - -53,940
+     - 2,588 hold buffers
+     - 0
+     - 0 (router); sign-off not run
+     - 
+     - 
+     - `slice_eco_r6.rst`_
    * - T10
      - ``vtu``
      - d787a6a, working tree of 11:05 to 12:35 (two trials of the clock stage, not kept)
@@ -413,3 +425,4 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _top_clock_t9.rst: top_clock_t9.rst
 .. _slice_signoff_r5.rst: slice_signoff_r5.rst
 .. _top_clock_t10.rst: top_clock_t10.rst
+.. _slice_eco_r6.rst: slice_eco_r6.rst
