@@ -52,7 +52,7 @@ The final stage read the same figure as R5's, and the slice's views for the top 
 
 The routes took longer than R4's and R5's on the same thread count. The first 40 minutes of the detailed route shared the machine with a CI trial and with OpenROAD's grid analyses of run P1 (two threads); the ECO route had the machine to itself.
 
-Since the layout is R5's, R5's picture and whole sign-off run (`slice_signoff_r5.rst`_) stand for R7. The sign-off timing checks run on R7 are below.
+Since the layout is R5's, R5's picture stands for R7. The sign-off timing checks run on R7, and then a whole run, are below.
 
 .. _slice_signoff_r5.rst: slice_signoff_r5.rst
 
@@ -77,3 +77,23 @@ The project's own checks on R7's final netlist and database, with ``make LEVEL=v
    check_scan: PASS vtu_slice 8 chains, 15272 of 15272 scan flops shifted, every bit with its chain's inversion
    check_floorplan: PASS chain membership: 15272 of 15272 scan flops on a chain, 0 on none, 0 of them in loops
    check_floorplan: PASS
+
+A whole run, ``signoff run signoff/vtu_slice.toml -j 3`` on R7's final data in its own output folder, took 64 minutes beside the top's detailed route and ended as R5's did, with every figure equal to R5's:
+
+::
+
+   OPEN  electrical   7 of 13 items passed, 1697 s
+           fail slew/func/SS: 7 pins over; worst _101414_/B1 0.4025 ns (at most 0.32), _101315_/A3 0.4024 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 1708 s
+           fail setup/func/SS: -0.034041 ns (at least 0), lower_lookup_slot[3]_reg/QN to u_lower_cache.g_tag[14].u_tag_gate.u_icg/ENA; 46 of 31935 endpoints miss, by 0.3192 ns in all
+           fail hold/func/SS: -0.009916 ns (at least 0), u_miss_unit.hold_slot[297]_reg/QN to u_leaf_cache.g_stage[0].data_entry[2]_reg/SI; 9 of 31935 endpoints miss, by 0.05291 ns in all
+           fail hold/func/TT: -0.024899 ns (at least 0), u_leaf_cache.g_stage[1].data_entry[98]_reg/QN to u_leaf_cache.u_low.u_macro/wd_in[98]; 14 of 31935 endpoints miss, by 0.1219 ns in all
+           fail hold/func/FF: -0.037713 ns (at least 0), u_leaf_cache.g_stage[1].data_entry[98]_reg/QN to u_leaf_cache.u_low.u_macro/wd_in[98]; 32 of 31935 endpoints miss, by 0.364 ns in all
+   PASS  ir           2 of 2 items passed, 1889 s
+   OPEN  clocks       8 of 10 items passed, 2882 s
+           fail slew/func/TT: 65.685 ps (at most 60), u_leaf_cache.g_slot[33].tag_entry[5]_reg/CLK; 2 of 15272 pins over
+   PASS  routing      6 of 6 items passed, 3438 s
+   PASS  mutants      2 of 2 items passed, 3807 s
+   SIGNOFF OPEN vtu_slice (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Function, equivalence, crossings, LVS, grid, coverage, bench, power and IR drop pass, as on R5 (`slice_signoff_r5.rst`_).

@@ -27,4 +27,82 @@ The global-route stage (9 minutes) also ended as T11's did: setup +11.0 ps with 
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    flow: global_route: WNS 11.0 ps, TNS 0.0 ps, SLVT 0 of 44111 cells
 
-The detailed route had started when this record was written, and the run was stopped there by the end of the working session. Not run on T12: the detailed route, the ECO with its mend step, the ECO route, the final stage, GDS, sign-off, flat timing and the own checks. The stages through the global route stand in the build folder with their stamps, so ``make signoff`` continues from the detailed route. The mend step runs only in the ECO stage, after the detailed route; running it at the end of the global-route stage as well would meet node fetch's response registers before routing, but that stage's script is shared with the slice, whose stamps it would change.
+In the next session ``make vtu-gds`` went on from the detailed route on the same build folder, from a worktree of commit e4c3460 (whose flow equals 7fc7201's), with ``THREADS=12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes (12 threads)
+     - figures
+   * - detailed route
+     - 101, peak 28.0 GB
+     - 0 violations
+   * - ECO with the mend step
+     - 2
+     - 1,220 nets changed, every signal wire taken off
+   * - ECO route of every net
+     - 93, peak 29.0 GB
+     - 0 violations
+   * - final stage, GDS
+     - 1, 1
+     - setup -13.4 ps, TNS -792.7 ps on the final extraction
+
+The first 62 minutes of the detailed route shared the machine with the slice's whole sign-off run (``-j 3``), and its last minutes with two sessions of the slice's second ECO round (run R8, below 21 GB, killed by the kernel in favour of this route once memory ran short).
+
+The ECO found the routed top 10.7 ps short (TNS -74.8 ps) and hold short at 506 endpoints at FF. ``repair_timing -hold`` put in 118 delay cells. The mend step then found 170 register inputs below 10 ps of hold at FF, gave 149 of them a delay cell, and left 21 for want of setup slack. Its second pass found 145 inputs still below the margin and could give none of them a cell:
+
+::
+
+   flow: eco_before: WNS -10.7 ps, TNS -74.8 ps, SLVT 0 of 44111 cells
+   [INFO RSZ-0046] Found 506 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 118 hold buffers.
+   flow: eco: 170 register and macro inputs below 10 ps of hold at the fast corner, 0 other endpoints left
+   flow: eco: 149 delay cells at register and macro inputs for the fast corner
+   flow: eco: 21 inputs left without a cell for want of setup slack (down to 32.9 ps)
+   flow: eco: 145 register and macro inputs below 10 ps of hold at the fast corner, 0 other endpoints left
+   flow: eco: 145 inputs left without a cell for want of setup slack (down to -5.4 ps)
+   flow: eco: 1220 nets changed
+   flow: final: WNS -13.4 ps, TNS -792.7 ps, SLVT 117 of 898094 cells
+
+A dry run of the mend step on the routed database (``eco_mend_hold 10 10 1`` on T12's ``route.odb`` with the ECO's extraction) shows why. The inputs are node fetch's response registers, each 33 to 36 ps short of hold at FF with 101 to 107 ps of setup slack at SS, and each was given an HB4xp67, the largest cell. That cell adds 41 ps at FF, so each register stays below the 10 ps margin, and 104 ps at SS, where the step's table assumes 85 ps at a light load, so the second pass finds no room left and some registers now miss setup by a few picoseconds. The skew behind it:
+
+::
+
+   reference register u_hit_merge.read_pointer[2]_reg/CLK     957.1 ps at SS    507.2 ps at FF
+   u_node_fetch.response_data[94]_reg/CLK                     848.6 ps at SS    585.4 ps at FF
+
+The ports' budgets count from the register whose clock arrival is nearest the mean, here one on the register tree, which reaches its sinks through chains of BUFx4 delay cells. The response registers sit behind node fetch's clock gate on the gates' tree, which reaches the south pins through long wires and large buffers. Cell delay falls by almost half from SS to FF and wire delay much less, so the response registers are clocked 108 ps before the reference at SS and 78 ps after it at FF. No delay cell mends 35 ps of hold at FF inside 105 ps of setup slack at SS, so the fix belongs in the clock stage, which balances its branches at the slow corner only.
+
+The picture of the final layout (``make LEVEL=vtu IMAGE_STAGE=final image``):
+
+.. image:: images/vtu_final_t12.png
+
+Flat timing (``make THREADS=2 flat-timing``) on T12's final netlist and extraction, with R7's final netlist and extraction in every slice:
+
+::
+
+   Flat timing of vtu: setup at SS and hold at FF
+   mode   setup (ps)     TNS (ps)  failing  hold (ps)     TNS (ps)  failing
+   func       -120.5      -3377.1      333      -37.7      -1478.1      134
+   shift      4233.5          0.0        0      -37.7      -1478.1      134
+   flat_timing: FAIL (4 of 4 sessions)
+
+   endpoints in   setup (ps)  failing    hold (ps)  failing     (func, SS; hold at FF below)
+   top                 -23.0      147        -16.3        6
+   u_slice_se         -120.5       48        -37.7       32
+
+The worst setup path is again a scan input in ``func``: ``scan_in[34]`` enters at the north edge 530 ps after the reference register (45% of the cycle), is driven by a BUFx5 through a 46.9 fF net to the south-east slice's ``scan_in[2]``, and inside the slice passes five HB2xp67 hold cells to the first flop's SI pin. With the slow edge of that net the first of them takes 304 ps, the five 546 ps. In ``func`` the scan enable holds every flop on D, but the SI setup checks of the kit's scan flop carry no condition, so the path is timed. The slice's other misses are R7's own; the top's are T12's own, worse in flat timing than alone (-23.0 against -13.4 ps) because the flat run takes the reference from all registers of the unit.
+
+The project's own checks on T12 and R7 (from the same worktree, ``THREADS=2``):
+
+::
+
+   check_floorplan: PASS                                            (vtu, CHECKED=final; vtu_slice, CHECKED=final)
+   check_vt_share: PASS vtu SLVT 0.0% (9 of 39249 cells, limit 28%) in build/vtu/final.v
+   check_vt_share: PASS vtu_slice SLVT 0.1% (140 of 94930 cells, limit 28%) in build/vtu_slice/final.v
+   bump_sources: PASS
+   check_scan: PASS vtu 40 chains, 68694 of 68694 scan flops shifted, every bit with its chain's inversion
+   check_scan: PASS vtu_slice 8 chains, 15272 of 15272 scan flops shifted, every bit with its chain's inversion
+   check_reset_x: PASS 64 control signals in each of 64 cycles after reset, 0 valid data words, none unknown
+   check_latency: FAIL                                              (the listed restart miss)
