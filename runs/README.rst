@@ -433,16 +433,28 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - `slice_route_r7.rst`_
    * - T12
      - ``vtu``
-     - d787a6a, flow 7fc7201
-     - rebuilt by ``make signoff`` on R7's views with M8 pairs every 6.4 um: placement, clock stage and global route; stopped in the detailed route by the end of the session
-     - +31.2 placed, +1.8 after the clock stage, -73.4 on the first global route, +11.0 after its repair (as T11)
+     - d787a6a, flow 7fc7201 (run from e4c3460)
+     - rebuilt by ``make signoff`` on R7's views with M8 pairs every 6.4 um, to GDS, with the ECO's mend step; a whole sign-off run (FAIL only on the IR rows to remove and the recorded hold figure; OPEN: slack, electrical, levels), flat timing and the own checks
+     - -13.4 (sign-off), 105 endpoints; +11.0 after the global route's repair, -10.7 before the ECO
+     - -793 (sign-off)
+     - sign-off: -5.2 at FF on 9 endpoints, met at TT and SS
      - 0
-     - -30.6 at 1,342 endpoints on the global route's wires, stalled at node fetch's response registers (as T11)
-     - 
-     - not run
-     - 44,111 placed cells
+     - 0 after the route and the ECO route; sign-off DRC passes
+     - 44,111 before the ECO; 39,249 in the final netlist
      - 
      - `top_route_t12.rst`_
+   * - R8
+     - ``vtu_slice``
+     - d787a6a, flow ee80a52 (withdrawn)
+     - a second timing ECO on R7's rerouted slice and its own extraction, routing only the changed nets; the detailed route exploded at 30% of its first pass and was stopped
+     - -34.0 before, +10.6 estimated after repair
+     - 
+     - -37.7 at FF before, +10.0 estimated after repair
+     - 
+     - 1,700,417 at 30% of the first pass, 38.9 GB
+     - 309 cells changed, 606 nets
+     - 
+     - `slice_eco2_r8.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -480,3 +492,4 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _top_grid_p1.rst: top_grid_p1.rst
 .. _slice_route_r7.rst: slice_route_r7.rst
 .. _top_route_t12.rst: top_route_t12.rst
+.. _slice_eco2_r8.rst: slice_eco2_r8.rst

@@ -67,7 +67,9 @@ Since the layout is R5's, R5's picture stands for R7. The sign-off timing checks
            fail hold/func/FF: -0.037713 ns (at least 0), u_leaf_cache.g_stage[1].data_entry[98]_reg/QN to u_leaf_cache.u_low.u_macro/wd_in[98]; 32 of 31935 endpoints miss, by 0.364 ns in all
    PASS  corners      11 of 11 items passed, 496 s
 
-What is left for the slice is a second ECO round on the ECO route's own extraction, where the hold misses are visible to the mend step, followed by a route that does not take an hour and a half. An incremental route of only the changed nets exploded in E4; why has not been found.
+What is left for the slice is a second ECO round on the ECO route's own extraction, where the hold misses are visible to the mend step, followed by a route that does not take an hour and a half. An incremental route of only the changed nets exploded in E4, and again in R8 with 606 changed nets (`slice_eco2_r8.rst`_).
+
+.. _slice_eco2_r8.rst: slice_eco2_r8.rst
 
 The project's own checks on R7's final netlist and database, with ``make LEVEL=vtu_slice THREADS=2``, pass as on R5:
 

@@ -1,0 +1,36 @@
+R8: a second timing ECO on the rerouted slice (failed, withdrawn)
+=================================================================
+
+R7's misses (setup -34.0 ps, hold -37.7 ps at FF, 7 slew pins, 2 clock-slew pins) arise in the ECO route, which routes every net again after the first ECO has timed its repairs on the first route's wires. R8 tried a second ECO round on the ECO route's own extraction. Commit ee80a52 added it to the flow of both levels as two stages, ``eco2`` (open ``eco_route.odb``, extract, the first round's clock-slew split, ``repair_design``, setup and hold repair and hold mend with the same margins, legalize the new and resized cells, take the wires off the changed nets only) and ``eco2_route`` (``detailed_route`` of what was left unrouted, fill). R8 ran both by hand on R7's database in a scratch build folder, ``THREADS=12``.
+
+The repair went as planned. The extraction read sign-off's figures exactly, and the round closed setup and hold on paper with few changes:
+
+::
+
+   flow: eco2_before: WNS -34.0 ps, TNS -319.2 ps, SLVT 140 of 98417 cells
+   flow: eco: 8 clock buffers added                            (4 nets with a sink over 60 ps at SS, up to 71.2 ps)
+   [INFO RSZ-0034] Found 16 slew violations.
+   [INFO RSZ-0094] Found 87 endpoints with setup violations.
+       final |       0 |      47 |        0 |      0 |     9 |    +0.0% |   10.610 | ...
+   [INFO RSZ-0046] Found 208 endpoints with hold violations.
+       final |       0 |     241 |            0 |    +0.1% |  10.001 |   0.000 | ...
+   flow: eco: 0 register and macro inputs below 10 ps of hold at the fast corner, 0 other endpoints left
+   flow: eco: 98371 cells held, 309 free
+   flow: eco: 606 nets changed
+   flow: eco: wires of 348 nets removed
+
+The route did not. ``detailed_route`` ran its track assignment over the guides of every net (427,072 vertical and 319,017 horizontal wires), not only the 606 changed ones, and its first pass went from no violations to 1.7 million between 20% and 30%, as E4's did with 12,261 changed nets:
+
+::
+
+   [INFO DRT-0184] Done with 427072 vertical wires in 10 frboxes and 319017 horizontal wires in 5 frboxes.
+       Completing 10% with 0 violations.
+       elapsed time = 00:01:47, memory = 20632.11 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:03:05, memory = 30524.89 (MB).
+       Completing 30% with 1700417 violations.
+       elapsed time = 00:05:14, memory = 38894.94 (MB).
+
+So the explosion does not follow the number of changed nets. The router appears to route every net that has a guide, beside the wires that the nets already have. Whether the incremental global route leaves a guide on every net, or the router ignores the existing wires, has not been found. Two earlier tries of the route, beside the top's runs, were ended by the kernel for want of memory at 10% and 20% of the first pass (20.7 and 30.5 GB); the process had been given the highest OOM score, so the top's runs went on. The third was stopped by hand at 30%.
+
+The stages were withdrawn from the flow in the next commit, so that ``make signoff`` runs as it did for R7 and T12. Sign-off was not run on R8. The next try must either keep only the changed nets' guides before the detailed route, or take every wire off and route the slice anew (100 minutes, 35 GB, R7), which moves paths again.
