@@ -8,11 +8,11 @@ vtu,core_area_um2,186171
 vtu,die_area_um2,188154
 vtu,excepted_endpoints,8
 vtu,exceptions,9
-vtu,hold_slack_ns,-0.036983
+vtu,hold_slack_ns,-0.005245
 vtu,max_delays_ns,7.057
 vtu,period_ns,1.176
 vtu,power_mw,216.77
-vtu,setup_slack_ns,-0.010549
+vtu,setup_slack_ns,-0.013447
 vtu,synth_cells,28910
 vtu,timed_endpoints,35416
 vtu,wire_length_um,562977

@@ -106,3 +106,46 @@ The project's own checks on T12 and R7 (from the same worktree, ``THREADS=2``):
    check_scan: PASS vtu_slice 8 chains, 15272 of 15272 scan flops shifted, every bit with its chain's inversion
    check_reset_x: PASS 64 control signals in each of 64 cycles after reset, 0 valid data words, none unknown
    check_latency: FAIL                                              (the listed restart miss)
+
+The top's whole sign-off run (``signoff run signoff/vtu.toml -j 6``, 66 minutes, beside flat timing and the own checks):
+
+::
+
+   OPEN  electrical   9 of 13 items passed, 743 s
+           fail slew/func/SS: 59 pins over; worst place6218/Y 0.3828 ns (at most 0.32), place6371/Y 0.3639 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst place6025/A 0.3244 ns (at most 0.32)
+   OPEN  slack        33 of 36 items passed, 745 s
+           fail setup/func/SS: -0.013447 ns (at least 0), fetch_rsp_data[15] to u_node_fetch.response_data[15]_reg/D; 105 of 17493 endpoints miss, by 0.7927 ns in all
+           fail hold/func/FF: -0.005245 ns (at least 0), fetch_req_ready to fetch_req_addr[7]_reg/D; 9 of 17491 endpoints miss, by 0.01816 ns in all
+   FAIL  ir           2 of 4 items passed, 1311 s
+           fail pending/drop/VDD: nothing fails under the pending row vtu:ir:drop/VDD: remove the row
+           fail pending/drop/VSS: nothing fails under the pending row vtu:ir:drop/VSS: remove the row
+   PASS  drc          3 of 3 items passed, 3996 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail hold_slack_ns: -0.005245, recorded as -0.036983 (within 0.0235)
+   SIGNOFF FAIL vtu (not signed off): 25 passed; failed: ir, record; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The clock checks, LVS, routing, the slice abstracts, equivalence and gate-level simulation pass. The IR rows left ``signoff/pending``: the drop analysis reads 9.15 mV (1.31%) on VDD at (479.673, 79.023) um and 11.3 mV (1.61%) on VSS at (133.731, 70.767) um, still the nodes at which each slice's power is drawn, against 3.07% and 3.05% on T11 and the top's 2.0%. The new hold figure went into ``runs/signoff.csv`` by ``signoff run signoff/vtu.toml --only slack --record`` (own output folder), which read the same slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - T11
+     - T12
+   * - setup at SS
+     - -10.5 ps at 9 endpoints
+     - -13.4 ps at 105, TNS -0.79 ns
+   * - hold at FF
+     - -37.0 ps at 318
+     - -5.2 ps at 9
+   * - hold at TT, SS
+     - -32.2 ps, -28.1 ps
+     - met
+   * - slew pins over 320 ps at SS
+     - 190
+     - 59
+   * - IR drop VDD, VSS
+     - 3.07%, 3.05%
+     - 1.31%, 1.61%
