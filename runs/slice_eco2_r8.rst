@@ -31,6 +31,6 @@ The route did not. ``detailed_route`` ran its track assignment over the guides o
        Completing 30% with 1700417 violations.
        elapsed time = 00:05:14, memory = 38894.94 (MB).
 
-So the explosion does not follow the number of changed nets. The router appears to route every net that has a guide, beside the wires that the nets already have. Whether the incremental global route leaves a guide on every net, or the router ignores the existing wires, has not been found. Two earlier tries of the route, beside the top's runs, were ended by the kernel for want of memory at 10% and 20% of the first pass (20.7 and 30.5 GB); the process had been given the highest OOM score, so the top's runs went on. The third was stopped by hand at 30%.
+So the explosion does not follow the number of changed nets. The database that the round saved shows why. Counted in OpenROAD from ``eco2.odb``, 95,377 of the 95,420 signal nets carry a routing guide and 94,761 carry both a guide and their old wires. The router routes every net that has a guide, so it laid new wires beside the old ones. The guides come from the ECO route's own global route and stay in the database. Two earlier tries of the route, beside the top's runs, were ended by the kernel for want of memory at 10% and 20% of the first pass (20.7 and 30.5 GB); the process had been given the highest OOM score, so the top's runs went on. The third was stopped by hand at 30%.
 
-The stages were withdrawn from the flow in the next commit, so that ``make signoff`` runs as it did for R7 and T12. Sign-off was not run on R8. The next try must either keep only the changed nets' guides before the detailed route, or take every wire off and route the slice anew (100 minutes, 35 GB, R7), which moves paths again.
+The stages were withdrawn from the flow in the next commit, so that ``make signoff`` runs as it did for R7 and T12. Sign-off was not run on R8. The next try should clear the guides of every net that keeps its wires before the detailed route, so that only the changed nets are routed. The other choice is to take every wire off and route the slice anew (100 minutes, 35 GB, R7), which moves paths again.
