@@ -446,7 +446,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - R8
      - ``vtu_slice``
      - d787a6a, flow ee80a52 (withdrawn)
-     - a second timing ECO on R7's rerouted slice and its own extraction, routing only the changed nets; the detailed route exploded at 30% of its first pass and was stopped
+     - a second timing ECO on R7's rerouted slice and its own extraction, routing only the changed nets; the detailed route exploded at 30% of its first pass and was stopped; again with the unchanged nets' guides cleared
      - -34.0 before, +10.6 estimated after repair
      - 
      - -37.7 at FF before, +10.0 estimated after repair

@@ -31,6 +31,19 @@ The route did not. ``detailed_route`` ran its track assignment over the guides o
        Completing 30% with 1700417 violations.
        elapsed time = 00:05:14, memory = 38894.94 (MB).
 
-So the explosion does not follow the number of changed nets. The database that the round saved shows why. Counted in OpenROAD from ``eco2.odb``, 95,377 of the 95,420 signal nets carry a routing guide and 94,761 carry both a guide and their old wires. The router routes every net that has a guide, so it laid new wires beside the old ones. The guides come from the ECO route's own global route and stay in the database. Two earlier tries of the route, beside the top's runs, were ended by the kernel for want of memory at 10% and 20% of the first pass (20.7 and 30.5 GB); the process had been given the highest OOM score, so the top's runs went on. The third was stopped by hand at 30%.
+So the explosion does not follow the number of changed nets. Counted in OpenROAD from the saved ``eco2.odb``, 95,377 of the 95,420 signal nets carry a routing guide and 94,761 carry both a guide and their old wires, so a guide on every net was the first suspect. A fourth try cleared the guides of the 94,761 wired nets before ``detailed_route`` (a scratch script, not in the flow). Track assignment then took only the changed nets, but the first pass exploded at the same place:
 
-The stages were withdrawn from the flow in the next commit, so that ``make signoff`` runs as it did for R7 and T12. Sign-off was not run on R8. The next try should clear the guides of every net that keeps its wires before the detailed route, so that only the changed nets are routed. The other choice is to take every wire off and route the slice anew (100 minutes, 35 GB, R7), which moves paths again.
+::
+
+   probe: guides cleared on 94761 wired nets
+   [INFO DRT-0184] Done with 3720 vertical wires in 10 frboxes and 2766 horizontal wires in 5 frboxes.
+       Completing 20% with 0 violations.
+       elapsed time = 00:04:13, memory = 29787.96 (MB).
+       Completing 30% with 1700644 violations.
+       elapsed time = 00:06:35, memory = 37975.97 (MB).
+
+The guides are therefore not the cause. Every try reaches about 1.70 million violations between 20% and 30% of the first pass (E4: 1.66 million at 30%), whatever is rerouted, which points at something in the routed layout that the router finds once it works over existing wires in that part of the die. It was stopped before its first DRC report (written every fifth pass), so the kind of violation is not known.
+
+Two earlier tries of the route, beside the top's runs, were ended by the kernel for want of memory at 10% and 20% of the first pass (20.7 and 30.5 GB); the process had been given the highest OOM score, so the top's runs went on. The third and fourth were stopped by hand at 30% and 40%.
+
+The stages were withdrawn from the flow in the next commit, so that ``make signoff`` runs as it did for R7 and T12. Sign-off was not run on R8. The next try needs the violations' kind and place, from a route left to its fifth pass alone on the machine (about 40 GB). The other choice is to take every wire off and route the slice anew (100 minutes, 35 GB, R7), which moves paths again.

@@ -35,7 +35,7 @@ Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGIN
 
 Open, each with its figure in `signoff/pending`:
 - the top's timing: T12 (`runs/top_route_t12.rst`) misses hold by 5.2 ps at FF on 9 endpoints (T11: 37.0 ps on 318), from `fetch_req_ready` into the request address registers, whose shared enable net takes no delay cell. It misses setup by 13.4 ps at 105 endpoints at node fetch's response registers, which the clock stage puts 108 ps before the port budgets' reference register at SS and 78 ps after it at FF, because their branch is mostly wire and the reference's mostly delay cells. The ECO's mend step gave each an HB4xp67, which met hold but took setup slack that the step's table had overstated (85 ps assumed, 104 ps at the real load). The fix belongs in the clock stage, which balances its branches at the slow corner only;
-- setup and hold at both levels: the slice misses setup by 34.0 ps (a lower-node slot register into a tag gate's enable) and hold by up to 37.7 ps at FF, mostly at the leaf-mask SRAMs' write data (R5). Larger margins in the one ECO round (R6) put a hold buffer on the ray store's write-data fanout, where the ECO session had no wire for the new net, and setup fell to -384.5 ps, so R6 was not kept (`runs/slice_eco_r6.rst`). The slice's first ECO route takes off every wire, since routing only the changed nets exploded to 1.66 million violations (E4). A second ECO round on R7 (run R8, `runs/slice_eco2_r8.rst`) repaired setup and hold on the rerouted slice's own extraction with 309 changed cells, but the detailed route of its 606 changed nets exploded in the same way, at 1.7 million violations, because every net kept the guide of the ECO route's own global route and the router routed every net with a guide beside its old wires;
+- setup and hold at both levels: the slice misses setup by 34.0 ps (a lower-node slot register into a tag gate's enable) and hold by up to 37.7 ps at FF, mostly at the leaf-mask SRAMs' write data (R5). Larger margins in the one ECO round (R6) put a hold buffer on the ray store's write-data fanout, where the ECO session had no wire for the new net, and setup fell to -384.5 ps, so R6 was not kept (`runs/slice_eco_r6.rst`). The slice's first ECO route takes off every wire, since routing only the changed nets exploded to 1.66 million violations (E4). A second ECO round on R7 (run R8, `runs/slice_eco2_r8.rst`) repaired setup and hold on the rerouted slice's own extraction with 309 changed cells, but the detailed route of its 606 changed nets exploded in the same way, at 1.7 million violations, and did so again with the guides of the unchanged nets cleared, so the cause lies in the routed layout that the router meets, not in the size of the change, and is not yet known;
 - slew at both levels (7 pins in the slice on R7, 59 at the top on T12), clock slew in the slice (2 pins);
 - flat timing (T12 with R7): setup -120.5 ps at SS in `func` at a scan input of the south-east slice, where a slow top net meets five hold cells inside the slice and the kit's SI setup check stands although the scan enable holds every flop on D; the top side of the slices' scan and fill ports exceeds their budgets by up to 191 ps;
 - the restart that loses the same-cycle arbitration (11 cycles against 8);
