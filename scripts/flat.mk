@@ -53,7 +53,7 @@ $(FLAT)/%.txt: FORCE $(if $(filter 1,$(DEVELOP)),$(FLAT_TOP_NETLIST) $(FLAT_SLIC
 	@rm -f $@
 	@MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$(FLAT) DEVELOP=$(DEVELOP) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	  TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) PERIOD=$(FLAT_PERIOD) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) PERIOD=$(FLAT_PERIOD) HELD_SCAN_ENABLE=$(FLAT_HELD_SCAN_ENABLE) \
 	  sta -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl 2>&1 | tee $(FLAT)/$*.log | $(FLAT_SHOW) || true
 
 # Time both modes at SS and FF, gather the tables and judge every session

@@ -244,6 +244,35 @@ proc run {} {
   set_timing_derate -early 0.90 -cell_delay $sram_cells
   set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+  # Take the scan inputs of held scan flops out of the functional mode
+  # The kit's SI arcs carry no condition on SE, so func timed scan_in through
+  # the south-east slice's first flop and missed setup by 120.5 ps (T12 with
+  # R7), although SE selects D in that mode. A flop's SI is left out only
+  # where its own SE pin simulates to 0 under the mode's case analysis, which
+  # proves the path false. Shift times every SI, and its hold checks stand at
+  # any period. HELD_SCAN_ENABLE=free releases scan_en first, to show that
+  # no flop is then left out.
+  if {$mode eq "func"} {
+    if {[setting HELD_SCAN_ENABLE] eq "free"} {
+      unset_case_analysis [get_ports scan_en]
+      say "$session: scan_en released"
+    }
+    set held {}
+    set timed 0
+    foreach pin [get_pins -hierarchical */SI] {
+      set enable [get_pins -of_objects [$pin instance] -filter "lib_pin_name==SE"]
+      if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0"} {
+        lappend held $pin
+      } else {
+        incr timed
+      }
+    }
+    if {[llength $held]} {
+      set_false_path -to $held
+    }
+    say "$session: [llength $held] scan inputs left out with SE at 0, $timed still timed"
+  }
+
   # Tighten the core clock when asked, to show the check failing
   set period [setting PERIOD]
   if {$period ne ""} {

@@ -8,7 +8,7 @@ SLICE_LATENCY := $(SLICE_VIEWS)/vtu_slice_slow.latency
 SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_LATENCY)
 TOP_FLOW := $(FLOW_LIB) flow/vtu/setup.tcl constraints/vtu/func.sdc $(SLICE_LEF)
 
-.PHONY: vtu-synth vtu-floorplan vtu-pdn vtu-place vtu-clock vtu-route vtu-eco vtu-eco-route vtu-final vtu-gds slice-views
+.PHONY: vtu-synth vtu-floorplan vtu-pdn vtu-place vtu-clock vtu-route vtu-eco vtu-eco-route vtu-eco2 vtu-eco2-route vtu-final vtu-gds slice-views
 
 vtu-synth: $(BUILD)/vtu/synth.v
 vtu-floorplan: $(BUILD)/vtu/floorplan.odb
@@ -18,6 +18,8 @@ vtu-clock: $(BUILD)/vtu/clock.odb
 vtu-route: $(BUILD)/vtu/route.odb
 vtu-eco: $(BUILD)/vtu/eco.odb
 vtu-eco-route: $(BUILD)/vtu/eco_route.odb
+vtu-eco2: $(BUILD)/vtu/eco2.odb
+vtu-eco2-route: $(BUILD)/vtu/eco2_route.odb
 vtu-final: $(BUILD)/vtu/final.odb
 vtu-gds: $(BUILD)/vtu/final.gds
 slice-views: $(SLICE_VIEW_FILES)
@@ -71,12 +73,18 @@ $(BUILD)/vtu/route.inputs: $(BUILD)/vtu/global_route.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/route.tcl)
 
 $(BUILD)/vtu/eco.inputs: $(BUILD)/vtu/route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/vtu/eco.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_open.tcl flow/lib/extract.tcl flow/vtu/eco.tcl)
 
 $(BUILD)/vtu/eco_route.inputs: $(BUILD)/vtu/eco.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_route.tcl)
 
-$(BUILD)/vtu/final.inputs: $(BUILD)/vtu/eco_route.odb FORCE
+$(BUILD)/vtu/eco2.inputs: $(BUILD)/vtu/eco_route.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco2.tcl flow/lib/extract.tcl)
+
+$(BUILD)/vtu/eco2_route.inputs: $(BUILD)/vtu/eco2.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco2_route.tcl)
+
+$(BUILD)/vtu/final.inputs: $(BUILD)/vtu/eco2_route.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/final.tcl)
 
 # The top's layout takes in the slice's
