@@ -2,9 +2,8 @@
 
 source flow/lib/flow.tcl
 source flow/lib/eco.tcl
-source flow/lib/eco_open.tcl
 
-eco_open_extracted route
+eco_open
 report_stage eco_before
 set masters [eco_masters]
 set places [eco_begin]
@@ -20,8 +19,11 @@ eco_fix_clock_slew 60
 eco_repair_timing $hold_cells
 eco_mend_hold 10 10
 
-# Place the changes and take the wires off their nets only
-# Run T12 changed 1,220 nets and then routed all 39,745 again in 93 minutes.
+# Place the changes and route every net again
+# With only the changed nets' wires taken off, the detailed route of run R5
+# reached 1.66 million violations at 30% of its first pass (39 GB) on the
+# slice, as in run E1, so every wire goes and the router starts from the
+# global route's guides.
 eco_legalize $masters
-eco_finish $places 5000
+eco_finish $places 0
 save_stage eco

@@ -73,7 +73,7 @@ $(BUILD)/vtu/route.inputs: $(BUILD)/vtu/global_route.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/route.tcl)
 
 $(BUILD)/vtu/eco.inputs: $(BUILD)/vtu/route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_open.tcl flow/lib/extract.tcl flow/vtu/eco.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/vtu/eco.tcl)
 
 $(BUILD)/vtu/eco_route.inputs: $(BUILD)/vtu/eco.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_route.tcl)
@@ -82,7 +82,7 @@ $(BUILD)/vtu/eco2.inputs: $(BUILD)/vtu/eco_route.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco2.tcl flow/lib/extract.tcl)
 
 $(BUILD)/vtu/eco2_route.inputs: $(BUILD)/vtu/eco2.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco2_route.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl)
 
 $(BUILD)/vtu/final.inputs: $(BUILD)/vtu/eco2_route.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/final.tcl)
