@@ -2,37 +2,42 @@
 
 source flow/lib/flow.tcl
 
-# Route the changed nets beside the old wires, each attempt in a session of
-# its own
-# The router can stop with DRT-1231 at a pin of an untouched net that it
-# ripped up near the changes, for want of an access point (run R9, at 20% of
-# its third pass). The nets of those pins lose their wires too and the next
-# attempt starts again from the ECO's database. Pins found by an earlier run
-# on the same database are kept.
+# Route the changed nets beside the old wires, or else every net anew
+# Routed beside the old wires, R9's changes stopped the router twice with
+# DRT-1231, each time at 20% of its third pass and at other pins of untouched
+# nets that the pass had ripped up (an SI pin of u_restart.next3[161], then an
+# SE pin of lower_lookup_node[31]). After such a stop the next attempt takes
+# every signal wire off and routes the level on its guides, which has never
+# stopped so. A stop is remembered with the checksum of eco2.odb, so a later
+# run on the same database goes to that attempt at once. Each attempt runs in
+# a session of its own.
 set channel [open $out/eco2.changes]
 set count [string trim [read $channel]]
 close $channel
 set routed $out/eco2_routed.odb
-set pins $out/eco2_pins.txt
+set stops $out/eco2_stops.txt
 set database "# [lindex [exec sha1sum $out/eco2.odb] 0]"
-set kept 0
-if {[file exists $pins]} {
-  set channel [open $pins]
-  set kept [expr {[gets $channel] eq $database}]
+set every 0
+if {[file exists $stops]} {
+  set channel [open $stops]
+  set every [expr {[gets $channel] eq $database}]
   close $channel
 }
-file delete -force $routed
-if {!$kept} {
-  set channel [open $pins w]
+if {!$every} {
+  set channel [open $stops w]
   puts $channel $database
   close $channel
 }
-if {$count > 0} {
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log $out/eco2_route_$attempt.log
-    puts "flow: eco2: routing attempt $attempt, log in $log"
+file delete -force $routed
+if {$count == 0} {
+  puts "flow: eco2: nothing changed, no routing"
+  open_stage eco2
+} else {
+  while 1 {
+    set log $out/eco2_route_[expr {$every ? "every" : "changed"}].log
+    puts "flow: eco2: routing [expr {$every ? "every net" : "the changed nets"}], log in $log"
     set failed [catch {
-      exec env PIN_LIST=$pins ROUTED=$routed \
+      exec env EVERY_NET=$every ROUTED=$routed \
         openroad -exit -no_splash -threads $::env(THREADS) flow/lib/eco2_detail.tcl >$log 2>@1
     }]
     set channel [open $log]
@@ -47,23 +52,18 @@ if {$count > 0} {
       break
     }
     set missing [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $missing]} {
-      error "routing attempt $attempt failed, see $log"
+    if {$every || ![llength $missing]} {
+      error "routing failed, see $log"
     }
-    set channel [open $pins a]
+    set channel [open $stops a]
     foreach {match pin} $missing {
       puts "flow: eco2: no access point at $pin"
       puts $channel $pin
     }
     close $channel
-  }
-  if {![file exists $routed]} {
-    error "no route after three attempts"
+    set every 1
   }
   open_stage eco2_routed
-} else {
-  puts "flow: eco2: nothing changed, no routing"
-  open_stage eco2
 }
 
 fill_rows {L R SL}
