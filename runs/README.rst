@@ -442,11 +442,11 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 after the route and the ECO route; sign-off DRC passes
      - 44,111 before the ECO; 39,249 in the final netlist
      - 
-     - `top_route_t12.rst`_
+     - `top_route_t12.rst`_, `flat_timing_scan.rst`_
    * - R8
      - ``vtu_slice``
      - d787a6a, flow ee80a52 (withdrawn)
-     - a second timing ECO on R7's rerouted slice and its own extraction, routing only the changed nets; the detailed route exploded at 30% of its first pass and was stopped; again with the unchanged nets' guides cleared
+     - a second timing ECO on R7's rerouted slice and its own extraction, routing only the changed nets; the detailed route exploded at 30% of its first pass and was stopped; again with the unchanged nets' guides cleared (the cause, found in R9: the extraction in the same session had dropped the router's patches)
      - -34.0 before, +10.6 estimated after repair
      - 
      - -37.7 at FF before, +10.0 estimated after repair
@@ -455,6 +455,18 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 309 cells changed, 606 nets
      - 
      - `slice_eco2_r8.rst`_
+   * - R9
+     - ``vtu_slice``
+     - d787a6a, flow ba9eb1e (run from d338802 and ba9eb1e)
+     - the second timing ECO on R7 with the extraction in a session of its own; the route of the changed nets stopped twice with DRT-1231 in its third pass, so every net was routed again; final, GDS, views and a whole sign-off run (FAIL on the clocks check: one port register's skew and a pending row to remove; OPEN: slack, electrical)
+     - -17.9 (sign-off), 30 endpoints; +10.6 estimated after repair on R7's wires
+     - -183 (sign-off)
+     - sign-off: -15.0 at FF on 3 endpoints, met at TT and SS
+     - 
+     - 3,302 after the first pass of the changed nets' route (R8: 1.7 million); 0 after the new route of every net
+     - 309 cells changed, 606 nets
+     - 
+     - `slice_eco2_r9.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -493,3 +505,5 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _slice_route_r7.rst: slice_route_r7.rst
 .. _top_route_t12.rst: top_route_t12.rst
 .. _slice_eco2_r8.rst: slice_eco2_r8.rst
+.. _flat_timing_scan.rst: flat_timing_scan.rst
+.. _slice_eco2_r9.rst: slice_eco2_r9.rst
