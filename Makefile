@@ -84,7 +84,7 @@ $(BUILD)/%/eco2.inputs: $(BUILD)/%/eco_route.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/lib/eco2.tcl flow/lib/extract.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
 
 $(BUILD)/%/eco2_route.inputs: $(BUILD)/%/eco2.odb FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
+	$(call stamp,$< $(FLOW_LIB) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl $(wildcard flow/$*/eco2_stop_pins.tcl) flow/$*/setup.tcl constraints/$*/func.sdc)
 
 $(BUILD)/%/final.inputs: $(BUILD)/%/eco2_route.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/final.tcl flow/$*/setup.tcl constraints/$*/func.sdc)

@@ -3,28 +3,32 @@
 source flow/lib/flow.tcl
 
 # Route the changed nets beside the old wires, or else every net anew
-# Routed beside the old wires, R9's changes stopped the router twice with
-# DRT-1231, each time at 20% of its third pass and at other pins of untouched
-# nets that the pass had ripped up (an SI pin of u_restart.next3[161], then an
-# SE pin of lower_lookup_node[31]). After such a stop the next attempt takes
-# every signal wire off and routes the level on its guides, which has never
-# stopped so. A stop is remembered with the checksums of eco2.odb and of the
-# attempt's script, so a later run of the same attempt on the same database
-# goes to the route of every net at once. Each attempt runs in a session of
-# its own.
+# Routed beside the old wires, R9's and R10's changes stopped the router with
+# DRT-1231 in its third pass, at SI and SE pins of untouched registers. Each
+# attempt therefore also takes off the wires around every pin that has
+# stopped it (eco2_detail.tcl), and a stop adds its pin and tries again. After
+# three stopped attempts the stage takes every signal wire off and routes the
+# level on its guides, which has never stopped so but moved R10's setup by
+# 26 ps. Stops are kept with the checksum of eco2.odb, so a later run on the
+# same database starts with them. Each attempt runs in a session of its own.
 set channel [open $out/eco2.changes]
 set count [string trim [read $channel]]
 close $channel
 set routed $out/eco2_routed.odb
 set stops $out/eco2_stops.txt
-set database "# [lindex [exec sha1sum $out/eco2.odb] 0] [lindex [exec sha1sum flow/lib/eco2_detail.tcl] 0]"
-set every 0
+set database "# [lindex [exec sha1sum $out/eco2.odb] 0]"
+set attempts 0
 if {[file exists $stops]} {
   set channel [open $stops]
-  set every [expr {[gets $channel] eq $database}]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
+  if {[lindex $lines 0] ne $database} {
+    file delete $stops
+  } else {
+    set attempts [llength [lsearch -all $lines "# attempt stopped"]]
+  }
 }
-if {!$every} {
+if {![file exists $stops]} {
   set channel [open $stops w]
   puts $channel $database
   close $channel
@@ -35,10 +39,16 @@ if {$count == 0} {
   open_stage eco2
 } else {
   while 1 {
-    set log $out/eco2_route_[expr {$every ? "every" : "changed"}].log
+    set every [expr {$attempts >= 3}]
+    if {$every} {
+      set log $out/eco2_route_every.log
+    } else {
+      incr attempts
+      set log $out/eco2_route_changed$attempts.log
+    }
     puts "flow: eco2: routing [expr {$every ? "every net" : "the changed nets"}], log in $log"
     set failed [catch {
-      exec env EVERY_NET=$every ROUTED=$routed \
+      exec env EVERY_NET=$every ROUTED=$routed STOPS=$stops \
         openroad -exit -no_splash -threads $::env(THREADS) flow/lib/eco2_detail.tcl >$log 2>@1
     }]
     set channel [open $log]
@@ -57,12 +67,12 @@ if {$count == 0} {
       error "routing failed, see $log"
     }
     set channel [open $stops a]
+    puts $channel "# attempt stopped"
     foreach {match pin} $missing {
       puts "flow: eco2: no access point at $pin"
       puts $channel $pin
     }
     close $channel
-    set every 1
   }
   open_stage eco2_routed
 }
