@@ -14,7 +14,19 @@ export DESIGN_JSON
 
 OUT := $(BUILD)/$(LEVEL)
 LIBRARY := $(BUILD)/asap7/lib/unpacked
-OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+OPENROAD_SESSION := openroad -exit -no_splash -threads $(THREADS)
+
+# Report each OpenROAD session's peak memory and wall time on a flow line
+# The peak is GNU time's largest resident set of the session, so the stage logs
+# keep it and SHOW passes it. The check of the views judges a part by the last
+# line of its log, so its sessions stay unmeasured.
+MEASURE := bash -c 'usage=$$(mktemp) || exit 1; /usr/bin/time -q -o "$$usage" -f "%e %M" "$$@"; status=$$?; \
+  read wall peak < "$$usage"; rm -f "$$usage"; name=$${BLOCK:+$$BLOCK/}$$(basename -- "$${@: -1}"); \
+  if [ -n "$$peak" ]; then awk -v name="$$name" -v wall="$$wall" -v peak="$$peak" -v status=$$status \
+    "BEGIN { printf \"flow: openroad %s peak %.2f GB in %.0f s%s\n\", name, peak / 1048576, wall, status ? \", exit \" status : \"\" }" >&2; \
+  else echo "flow: openroad $$name was not measured, exit $$status" >&2; fi; exit $$status' measure
+OPENROAD := $(MEASURE) $(OPENROAD_SESSION)
+check-views: OPENROAD = $(OPENROAD_SESSION)
 FLOW_LIB := flow/lib/asap7.tcl flow/lib/flow.tcl flow/lib/scan.tcl
 SHOW := { grep --line-buffered -E '^(flow|scan|synth|check_floorplan|test):|ERROR|Error' || true; }
 
@@ -204,6 +216,6 @@ model:
 ci:
 	scripts/ci.sh
 
-# Rebuild both levels to GDS, sign them off and run the project's own checks
+# Rebuild both levels to GDS, sign them off, check their views and run the project's own checks
 signoff:
 	scripts/signoff.sh
