@@ -133,7 +133,7 @@ fi
   echo
   echo "Flow stages and OpenROAD sessions"
   for name in "${steps[@]}"; do
-    grep -hE '^flow: (openroad .* (peak|was not measured) .*|[^ ]+ took [0-9]+ s)$' "$log/$name.log" 2>/dev/null | sed "s/^/$name: /"
+    grep -hE '^flow: (openroad .* (peak .*|was not measured.*)|[^ ]+ took [0-9]+ s)$' "$log/$name.log" 2>/dev/null | sed "s/^/$name: /"
   done
   echo
   echo "Verdicts"
