@@ -85,7 +85,7 @@ flat-timing: $(addsuffix .txt,$(FLAT_SESSIONS))
 	    echo; \
 	  done; } > $(FLAT)/summary.txt
 	@awk 'NF == 0 { blank++ } blank < 2' $(FLAT)/summary.txt
-	@failed=$$(for session in $(FLAT_SESSIONS); do tail -n 1 $$session.log | grep -q '^flat_timing: PASS' || echo $$session; done | wc -l); \
+	@failed=$$(for session in $(FLAT_SESSIONS); do grep -v "^flow: openroad " $$session.log | tail -n 1 | grep -q '^flat_timing: PASS' || echo $$session; done | wc -l); \
 	if [ $$failed -eq 0 ]; then verdict=PASS; else verdict="FAIL ($$failed of 4 sessions)"; fi; \
 	echo "flat_timing: $$verdict" | tee -a $(FLAT)/summary.txt; \
 	echo "flat_timing: wrote $(FLAT)/summary.txt"; \
