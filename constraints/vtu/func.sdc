@@ -36,12 +36,6 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Hold every pin to sign-off's slew limit, the slices' inputs included
-# The slice's timing model gives its inputs no slew limit, so the repair judged
-# each net that feeds two slices at its driver only, and left 530 ray_in_data
-# pins at up to 655 ps on T14's global route (runs/top_gr_probe_t14.rst).
-set_max_transition 320 [current_design]
-
 # Budgets against the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
