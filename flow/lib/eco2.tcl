@@ -44,13 +44,13 @@ eco_move_slow_clock_sinks 60
 # the steps before it added.
 eco_repeat_slow_inputs 288 BUFx4f_ASAP7_75t_R
 eco_estimate_new_nets $nets
-eco_repair_timing $hold_cells
+eco_repair_timing_measured $hold_cells
 eco_estimate_new_nets $nets
 report_stage eco2_repaired
 
 # Repair once more on the new nets' estimated wires
 # R10's first pass read +10.6 ps of setup without them and -2.9 ps with them.
-eco_repair_timing $hold_cells
+eco_repair_timing_measured $hold_cells
 eco_estimate_new_nets $nets
 eco_mend_hold_measured 10 10
 eco_estimate_new_nets $nets

@@ -401,3 +401,20 @@ proc eco_legalize_padded {masters} {
   check_placement -verbose
   puts "flow: eco: [llength $free] new, resized and moved cells legalized with a free site either side"
 }
+
+# Repair slew, setup and hold on the extracted wires, without pin swaps
+# A swapped input pin has no node in the extraction that the round times on,
+# so its wire read no delay and the driver's slew: three swaps on R11's worst
+# paths made the round's estimate 36 to 67 ps optimistic there
+# (runs/slice_eco_estimate_r11.rst).
+proc eco_repair_timing_measured {hold_cells {hold_moves 2000}} {
+  set_dont_use $::dont_use
+  hold_off_enable_ports 0
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_pin_swap -verbose
+  unset_dont_use [get_lib_cells $hold_cells]
+  hold_off_enable_ports 1
+  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_iterations $hold_moves -verbose
+  hold_off_enable_ports 0
+  set_dont_use $::dont_use
+}
