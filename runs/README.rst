@@ -504,6 +504,30 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 39,030 after placement
      - 
      - `top_clock_t13.rst`_, `flat_timing_t14.rst`_
+   * - R11
+     - ``vtu_slice``
+     - d787a6a, flow c82fb33
+     - R10's second ECO round, its changed nets routed beside the old wires with the nets around the three known stop pins; final, GDS, views and a whole sign-off run
+     - -17.3 (sign-off), 27 endpoints; +10.6 estimated after the round
+     - -210 (sign-off)
+     - sign-off: -0.3 at FF on 1 endpoint, met at TT and SS
+     - 
+     - 0 after the seventh pass (10,158 after the first)
+     - 95,260 placed
+     - 
+     - `slice_eco2_r11.rst`_, `slice_eco_estimate_r11.rst`_
+   * - T15a
+     - ``vtu``
+     - b0a3657, flow 7b9ac78
+     - on R11's views, with a 320 ps slew limit on every pin in the constraints, through the global route; stopped there
+     - +20.9 after placement, -209.8 after the clock stage (a hold buffer on the ``fetch_req_ready`` tree), -49.7 after the global route
+     - -329 (global route)
+     - global route: -51.6 at FF at node fetch's request counter, stalled
+     - 
+     - not routed
+     - 47,515 after the global route
+     - 
+     - `top_gr_t15.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -548,3 +572,6 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _slice_eco2_r10.rst: slice_eco2_r10.rst
 .. _flat_timing_budgets.rst: flat_timing_budgets.rst
 .. _flat_timing_t14.rst: flat_timing_t14.rst
+.. _slice_eco2_r11.rst: slice_eco2_r11.rst
+.. _slice_eco_estimate_r11.rst: slice_eco_estimate_r11.rst
+.. _top_gr_t15.rst: top_gr_t15.rst

@@ -20,15 +20,15 @@ vtu_slice,bench_cycles,23272
 vtu_slice,bench_steps_per_engine_cycle,1.0088
 vtu_slice,bench_window_end_ns,19613.3
 vtu_slice,bench_window_start_ns,2867.1
-vtu_slice,cell_area_um2,13788.1
+vtu_slice,cell_area_um2,13815.4
 vtu_slice,core_area_um2,34955.8
 vtu_slice,die_area_um2,35818.2
 vtu_slice,excepted_endpoints,0
 vtu_slice,exceptions,4
-vtu_slice,hold_slack_ns,-0.000856
+vtu_slice,hold_slack_ns,-0.000269
 vtu_slice,period_ns,1.176
-vtu_slice,power_mw,44.6206
-vtu_slice,setup_slack_ns,-0.015641
+vtu_slice,power_mw,44.6189
+vtu_slice,setup_slack_ns,-0.01734
 vtu_slice,synth_cells,72380
 vtu_slice,timed_endpoints,64264
-vtu_slice,wire_length_um,874066
+vtu_slice,wire_length_um,874749
