@@ -51,6 +51,6 @@ T15b: the constraints of T14
      - -16.8 ps at ``fill_data[296]_reg``
      - -42.4 ps at ``response_data[59]``, 886 hold buffers
 
-T15b's worst setup paths run from ``u_node_fetch.buffer_read_pointer[1]_reg`` through the response buffer's read multiplexer to the fill copies beside the slices, and the upper cache's queue into its read registers. In T15b the read pointer's QN drives 41 loads, and the placement's repair hangs the rest of its fan-out on a chain of three buffers in series with 38, 41 and 40 loads (``place7961``, ``place7955``, ``place7953``), which puts the multiplexer's select 418 ps after the clock pin. A tree of those buffers side by side, or a copy of the pointer for each slice's fill copies, would take about two buffer delays (200 ps) off these paths. T14's global route had met these paths on R10's views and the same placement script. What moved them by 27 ps was not read: the slice views, the placement at another thread count and the clock stage all changed between the two.
+T15b's worst setup paths run from ``u_node_fetch.buffer_read_pointer[1]_reg`` through the response buffer's read multiplexer to the fill copies beside the slices, and the upper cache's queue into its read registers. In T15b the read pointer's QN drives 41 loads, and the placement's repair hangs the rest of its fan-out on a chain of three buffers in series with 38, 41 and 40 loads (``place7961``, ``place7955``, ``place7953``), which puts the multiplexer's select 417 ps after the register's output. A tree of those buffers side by side, or a copy of the pointer for each slice's fill copies, would take about two buffer delays (200 ps) off these paths. T14's global route had met these paths on R10's views and the same placement script. What moved them by 27 ps was not read: the slice views, the placement at another thread count and the clock stage all changed between the two.
 
 T15b was not routed, since R12 follows and the top's stages from the clock tree on will run again on R12's views.
