@@ -494,6 +494,53 @@ From these, each direction has a setup term at SS and a hold term at FF, both ta
 
 The slice's constraints keep 695 ps and 636 ps, with ``-min 0``. The top's side is held to its share by flat timing, which times each path from the actual clock of its launching register, so the skew terms are inside its figures: it fails when the top's side of any functional port arrives later than the slice's budget allows, or at a slice input earlier than the slice's reference, in any of the four placements. The per-port figures of each placement are in Partition boundary.
 
+In mode ``shift`` the slice's scan pins face no register of the top. Each chain of a slice enters from one of the top's ``scan_in`` pins through the top's wires and buffers, and leaves through them to one of the top's ``scan_out`` pins (Scan and clock gating below). The 5,000 ps that the specification leaves outside the top's pins therefore lie outside the slice's pins too, and the top's wires and the slice share the rest of the cycle. The slice's side runs from its ``scan_in`` pin to the first flop's SI, or from the last flop's clock through QN to its ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - shift period
+     - 10,000
+   * - outside the top's pins
+     - −5,000
+   * - setup uncertainty
+     - −35
+   * - left for both sides
+     - 4,965
+   * - the top's side
+     - −2,000
+   * - the slice's side
+     - 2,965
+   * - the slice's side after the 5% derate (÷ 1.05)
+     - 2,824
+
+The top's side gets the larger share because its wires run from the north pins down the spine to each slice and have so far been timed only as placement estimates them, while the slice's side is routed. The slice's constraints therefore give ``scan_in`` an input delay and ``scan_out`` an output delay of 7,000 ps in ``shift``, and every other port keeps 5,000 ps. Both keep ``-min 0``, as the top's own pins do.
+
+The skew terms come from the clock stage's figures above. At SS the top's reference is 11 ps after the slice's (974.7 − 963.6 ps), so a scan input spends 11 ps of the top's 2,000 and a scan output gains 11 ps. At FF the top's reference is 25 ps before the slice's (576.4 − 601.7 ps), so the top's wires must delay a scan input by at least 25 ps, and a scan output must not change before the hold uncertainty of 8 ps. The table gives both sides as flat timing measured them on T14's global route with R10 in all four placements (run records, Flat timing of T14's global route with R10). Those sessions take clocks as ideal and the top's wires as placement estimates them, so the skew terms are not in their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - delay, max / min
+     - the top's side at SS
+     - the slice's side at SS
+     - hold at FF
+   * - ``scan_in``
+     - 7,000 / 0 ps
+     - 129 to 292 ps of 2,000
+     - 329 to 408 ps of 2,965
+     - the top's wires delay the input by 52 to 125 ps, against at least 25
+   * - ``scan_out``
+     - 7,000 / 0 ps
+     - 120 to 351 ps of 2,000
+     - 198 to 237 ps of 2,965
+     - the slice's output changes at 49 ps or later, against 8
+
+On R11's routed slice with these constraints, every path from a ``scan_in`` pin keeps at least 2,612 ps of setup slack at SS and 15.9 ps of hold slack at FF, and every path to a ``scan_out`` pin at least 2,744 ps and 34.9 ps. The north-west slice lies nearest the top's scan pins, so its inputs have the shortest wires and the least room at hold: 52 ps leave 27 ps over the skew. Flat timing holds the top's side to these figures in every placement, as it does for the functional ports.
+
 Power
 -----
 

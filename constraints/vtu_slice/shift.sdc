@@ -28,8 +28,18 @@ set_load 5 [all_outputs]
 # Port budgets, half of the shift period
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set inputs [delete_from_list [all_inputs] [get_ports {clk scan_in[*]}]]
+set outputs [delete_from_list [all_outputs] [get_ports {scan_out[*]}]]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 5000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan chains
+# Each chain runs from the top's scan pins through the top's wires to these
+# pins and back, so the top's 5,000 ps outside and 2,000 ps of its wires lie
+# beyond each pin.
+set_input_delay {*}$outside -max 7000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 7000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
