@@ -30,7 +30,7 @@ check-views: OPENROAD = $(OPENROAD_SESSION)
 FLOW_LIB := flow/lib/asap7.tcl flow/lib/flow.tcl flow/lib/scan.tcl
 SHOW := { grep --line-buffered -E '^(flow|scan|synth|check_floorplan|test):|ERROR|Error' || true; }
 
-.PHONY: synth floorplan pdn place clock global_route route eco eco_route eco2 eco2_route final gds global_place image check-sdc check-floorplan test-check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn place clock global_route route eco eco_route eco2 eco2_route eco_vt final gds global_place image check-sdc check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # Stages of one level
 synth: $(OUT)/synth.v
@@ -44,6 +44,7 @@ eco: $(OUT)/eco.odb
 eco_route: $(OUT)/eco_route.odb
 eco2: $(OUT)/eco2.odb
 eco2_route: $(OUT)/eco2_route.odb
+eco_vt: $(OUT)/eco_vt.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 
@@ -98,7 +99,10 @@ $(BUILD)/%/eco2.inputs: $(BUILD)/%/eco_route.odb FORCE
 $(BUILD)/%/eco2_route.inputs: $(BUILD)/%/eco2.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl $(wildcard flow/$*/eco2_stop_pins.tcl) flow/$*/setup.tcl constraints/$*/func.sdc)
 
-$(BUILD)/%/final.inputs: $(BUILD)/%/eco2_route.odb FORCE
+$(BUILD)/%/eco_vt.inputs: $(BUILD)/%/eco2_route.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/eco_vt.tcl flow/lib/extract.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
+
+$(BUILD)/%/final.inputs: $(BUILD)/%/eco_vt.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/final.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
 
 # Top level and the slice's views
@@ -128,7 +132,7 @@ $$(BUILD)/%/$(1).odb: $$(BUILD)/%/$(1).inputs
 	echo "flow: $$*/$(1) took $$$$((SECONDS - start)) s"
 	@test -s $$@
 endef
-$(foreach stage,floorplan pdn place clock global_route route eco eco_route eco2 eco2_route final,$(eval $(call stage_rule,$(stage))))
+$(foreach stage,floorplan pdn place clock global_route route eco eco_route eco2 eco2_route eco_vt final,$(eval $(call stage_rule,$(stage))))
 
 # Stream the layout, with the kit's cells and any hardened block merged in
 # The SRAMs have no layout and stay empty cells. The technology file names

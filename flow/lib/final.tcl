@@ -6,7 +6,7 @@ source flow/lib/flow.tcl
 if {"SL" ni $vt} {
   lappend vt SL
 }
-open_stage eco2_route
+open_stage eco_vt
 
 # Write the database, DEF and netlist ahead of extraction, which drops the
 # router's patches

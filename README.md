@@ -49,7 +49,7 @@ You need the tools installed on this machine: `signoff` (the project's sign-off 
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the slice through global placement with its constraint, floorplan and scan checks, and the early constraint checks of both levels |
 | `make bench` | builds the testbench with Verilator and runs every run (`scripts/run_bench.sh RUN` for one) |
-| `make LEVEL=vtu_slice place` | synthesis, floorplan, power grid and placement of the slice; the later stages are `clock`, `global_route` (with timing repair on the global route's wires), `route`, `eco` (timing repair on the routed level), `eco_route` (every net routed again), `eco2` (a second repair on the rerouted level's own extraction), `eco2_route` (only the changed nets routed, beside the old wires), `final` and `gds`, and `image IMAGE_STAGE=place` draws a stage from the database at hand |
+| `make LEVEL=vtu_slice place` | synthesis, floorplan, power grid and placement of the slice; the later stages are `clock`, `global_route` (with timing repair on the global route's wires), `route`, `eco` (timing repair on the routed level), `eco_route` (every net routed again), `eco2` (a second repair on the rerouted level's own extraction), `eco2_route` (only the changed nets routed, beside the old wires), `eco_vt` (hold misses mended by a slower threshold voltage, with no new route), `final` and `gds`, and `image IMAGE_STAGE=place` draws a stage from the database at hand |
 | `make vtu-place`, `vtu-gds` | the top's stages, with the slice's views (`make slice-views`) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each, builds and checks the views, runs the project's own checks and writes each step's time and peak memory to `build/signoff-run/summary.txt` (hours; outside CI; `RELEASE=1` adds `signoff run --release` at both levels) |
 | `make check-latency`, `check-reset-x`, `check-vt-share`, `check-scan`, `check-floorplan`, `check-bumps`, `flat-timing` | the project's own checks; each has a `test-` target that shows it failing on a bad input |
