@@ -25,10 +25,10 @@ vtu_slice,core_area_um2,34955.8
 vtu_slice,die_area_um2,35818.2
 vtu_slice,excepted_endpoints,0
 vtu_slice,exceptions,4
-vtu_slice,hold_slack_ns,-0.000269
+vtu_slice,hold_slack_ns,-0.000207
 vtu_slice,period_ns,1.176
-vtu_slice,power_mw,44.6189
-vtu_slice,setup_slack_ns,-0.01734
+vtu_slice,power_mw,44.6195
+vtu_slice,setup_slack_ns,0.001915
 vtu_slice,synth_cells,72380
 vtu_slice,timed_endpoints,64264
-vtu_slice,wire_length_um,874749
+vtu_slice,wire_length_um,874720
