@@ -528,6 +528,42 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 47,515 after the global route
      - 
      - `top_gr_t15.rst`_
+   * - R12
+     - ``vtu_slice``
+     - d787a6a, flow 2abf216
+     - the second ECO round again on R10's rerouted slice, setup repaired without pin swaps, its changed nets routed beside the old wires; final, GDS, views and a whole sign-off run
+     - +1.9 (sign-off); +10.7 estimated after the round
+     - 0
+     - sign-off: -0.2 at FF on 1 endpoint
+     - 
+     - 0 after the seventh pass (10,163 after the first)
+     - 95,260 placed
+     - 
+     - `slice_eco2_r12.rst`_
+   * - R13
+     - ``vtu_slice``
+     - d787a6a, flow 25abf52, signed off on 12aa89f
+     - R12 with the eco_vt stage: one register swapped to RVT for hold, no route; final, GDS, views (byte for byte R12's), a whole sign-off run and the own checks
+     - +1.9 (sign-off)
+     - 0
+     - sign-off: +4.9 at FF
+     - 
+     - 0
+     - 95,255 in the final netlist
+     - 
+     - `slice_eco2_r12.rst`_; SIGNOFF PASS
+   * - T16
+     - ``vtu``
+     - b0a3657, flow a6d6850
+     - on R12's views (R13's are the same bytes), through the global route and the detailed route
+     - -2.6 after the clock stage, +4.1 after the global route; -270.1 on the route stage's fresh global route
+     - 0 (global route)
+     - global route: -39.4 at FF at node fetch's response registers, stalled
+     - 
+     - see the record
+     - 46,345 after the global route
+     - 
+     - `top_gr_t15.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -575,3 +611,4 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _slice_eco2_r11.rst: slice_eco2_r11.rst
 .. _slice_eco_estimate_r11.rst: slice_eco_estimate_r11.rst
 .. _top_gr_t15.rst: top_gr_t15.rst
+.. _slice_eco2_r12.rst: slice_eco2_r12.rst

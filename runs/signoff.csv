@@ -25,7 +25,7 @@ vtu_slice,core_area_um2,34955.8
 vtu_slice,die_area_um2,35818.2
 vtu_slice,excepted_endpoints,0
 vtu_slice,exceptions,4
-vtu_slice,hold_slack_ns,-0.000207
+vtu_slice,hold_slack_ns,0.004933
 vtu_slice,period_ns,1.176
 vtu_slice,power_mw,44.6195
 vtu_slice,setup_slack_ns,0.001915

@@ -42,6 +42,17 @@ The new stage ``eco_vt`` (commit 25abf52, ``flow/lib/eco_vt.tcl``) stands betwee
    flow: eco_vt: u_cell_exit.cross_a[24]_reg SDFHx2_ASAP7_75t_L to SDFHx2_ASAP7_75t_R for u_cell_exit.cross_carry[41]_reg/SI, setup 127.1 to 92.6 ps
    flow: eco_vt: 1 cells swapped, hold WNS 4.9 ps
 
+A fresh final session on the swapped database read setup +1.9 ps, as R12's. The slice's timing views written from R13 (``make slice-views``) are byte for byte R12's, since the swapped register drives no boundary path, so the top's stages that follow the views did not change.
+
+R13's whole sign-off run (``signoff run signoff/vtu_slice.toml -j 5 --record`` on commit 12aa89f, 39 minutes, beside the top's detailed route of T16 and the own checks) passes every check:
+
+::
+
+   PASS  slack        36 of 36 items passed, 1266 s
+   PASS  mutants      2 of 2 items passed, 1910 s
+   figures: ... power_mw=44.619 period_ns=1.176 setup_slack_ns=0.001915 hold_slack_ns=0.004933
+   SIGNOFF PASS vtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 .. list-table::
    :header-rows: 1
 
@@ -49,15 +60,27 @@ The new stage ``eco_vt`` (commit 25abf52, ``flow/lib/eco_vt.tcl``) stands betwee
      - R11
      - R12
      - R13
-   * - setup at SS
+   * - round's estimate, setup and hold
+     - +10.6 ps, +10.0 ps
+     - +10.7 ps, +10.0 ps
+     - as R12
+   * - setup at SS (sign-off)
      - -17.3 ps at 27 endpoints
      - +1.9 ps
-     - 
-   * - hold at FF
+     - +1.9 ps
+   * - hold at FF (sign-off)
      - -0.3 ps on 1 endpoint
      - -0.2 ps on 1 endpoint
-     - 
-   * - round's estimate
-     - +10.6 ps
-     - +10.7 ps
-     - 
+     - +4.9 ps
+   * - verdict
+     - OPEN
+     - FAIL (a stale pending row) on the hold miss
+     - PASS
+
+The project's own checks on R13 (``/var/cache/wt-main`` at 12aa89f): the floorplan and scan targets pass on the final database (``make LEVEL=vtu_slice CHECKED=final check-floorplan``), the scan shift passes through the 8 chains (15,272 of 15,272 scan flops, ``check-scan``), the SLVT share is 0.2% (203 of 95,255 cells, ``check-vt-share``), the four-state reset run passes (``check-reset-x``), and the latency check fails on its listed miss alone (a restart with another restart in the same cycle, 11 cycles against 8).
+
+What is left: the slice's margins are small (1.9 ps of setup, 4.9 ps of hold), and flat timing has read hold inside a block 4 to 6 ps worse than the block alone, so a flat run on the routed top may show the slice's own hold short. The round's estimate is still about 9 ps optimistic on setup after the pin swaps are gone, which a global route of the new nets, or a margin on long ones, would cover (``slice_eco_estimate_r11.rst``).
+
+The final slice (``make LEVEL=vtu_slice IMAGE_STAGE=final image``, scaled to 1,000 pixels):
+
+.. image:: images/vtu_slice_final_r13.png

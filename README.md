@@ -4,7 +4,7 @@ Psyllidon-VTU is the sparse-volume traversal unit of a rendering GPU: one tile f
 
 ![The top level after routing (run T12)](runs/images/vtu_final_t12.png)
 
-The design is **not signed off**. Both levels have been through the whole flow to GDS, and each has had a whole `signoff run`, with every miss in `signoff/pending`. The slice's latest build is run R10 (flow of commits 4e7e79e and 27e8f20, `runs/slice_eco2_r10.rst`): a second ECO round that adds no clock stage and times its new nets on estimated wires. Its whole run passes 26 checks, slew, port skew, clock slew, DRC, LVS, IR drop, equivalence and gate-level simulation among them, and misses setup by 15.6 ps at 28 endpoints and hold by 0.9 ps at FF on one endpoint; it ended FAIL only on the pending rows of slew and port skew, which no longer fail and have been removed. The top's latest routed build is still T12, built on the slice's run R7 (flow of commit 7fc7201, `runs/top_route_t12.rst`): setup -13.4 ps at 105 endpoints, hold -5.2 ps at FF on 9 endpoints, slew at 59 pins; its whole run ended FAIL. The top has since been rebuilt on R10's views with per-slice fill registers and a clock stage that balances at SS and FF together, through its global route only (run T14, after run T13 tried that clock stage on R9's views), so flat timing has no matched pair of routed levels yet. The figures below come from the runs named, on the commits given in `runs/README.rst`.
+The design is **not signed off** as a whole. The slice is: run R13 (flow of commit 25abf52, `runs/slice_eco2_r12.rst`) ends its whole `signoff run` with SIGNOFF PASS, 28 checks, setup +1.9 ps at SS and hold +4.9 ps at FF, and the project's own checks pass on it but for the latency check's one listed miss. R13 is R12 with one register swapped to a slower threshold voltage for hold by a new stage that needs no route; R12 was the second ECO round run again with setup repaired without pin swaps, its changed nets routed beside the old wires. The top's latest routed and signed build is still T12, built on the slice's run R7 (flow of commit 7fc7201, `runs/top_route_t12.rst`): setup -13.4 ps at 105 endpoints, hold -5.2 ps at FF on 9 endpoints, slew at 59 pins; its whole run ended FAIL. The top is being rebuilt on R13's views as run T16 (they are byte for byte R12's, on which it started): its global route met setup (+4.1 ps) and its detailed route was running when this was written, so flat timing still has no matched pair of routed levels. The figures below come from the runs named, on the commits given in `runs/README.rst`.
 
 **RTL freeze** is declared at commit d787a6a, with the outline 613.44 x 306.72 um (2:1) for the top and 265.32 x 135.0 um for each slice, which the slices' 54% start utilization and the floorplan of the specification give. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit. The top's RTL has changed once since, at commit b0a3657, which gives each slice its own copy of node fetch's fill registers, for the flat timing overrun at the fill ports (run T8: 1,055.9 ps at `fill_data[61]` of `u_slice_ne` against the slice's 695 ps).
 
@@ -12,34 +12,37 @@ The design is **not signed off**. Both levels have been through the whole flow t
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, no negative slack at sign-off | slice: -15.6 ps at 28 endpoints, TNS -0.36 ns (whole sign-off run, R10; R9: -17.9 ps at 30). Top: -13.4 ps at 105 endpoints, TNS -0.79 ns (sign-off, T12 on R7). Flat: no matched pair; the view check fails every session (script 290d222) | R10 (flow 4e7e79e, 27e8f20), T12 (flow 7fc7201) |
-| hold at FF | no negative slack | slice -0.9 ps at FF on 1 endpoint, met at TT and SS (R10; R9: -15.0 ps on 3); top -5.2 ps at FF on 9 endpoints, met at TT and SS (T12) | R10, T12 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, no negative slack at sign-off | slice: +1.9 ps (whole sign-off run, R13; R11 -17.3 ps at 27 endpoints). Top: -13.4 ps at 105 endpoints, TNS -0.79 ns (sign-off, T12 on R7); T16 on R13's views +4.1 ps at its global route. Flat: no matched pair of routed levels | R13 (flow 25abf52), T12 (flow 7fc7201), T16 (flow a6d6850) |
+| hold at FF | no negative slack | slice +4.9 ps at FF (R13; R12 -0.2 ps on one scan path); top -5.2 ps at FF on 9 endpoints, met at TT and SS (T12) | R13, T12 |
 | throughput | at least 1.0 voxel test per engine per cycle | 1.0088 (`FIGURE steps_per_engine_cycle`, workload run) | signoff bench on the RTL of 6c9bdaa |
 | engines per slice | 1 to 3, plan 2 | 1, chosen by trial synthesis | `runs/engines.rst` |
 | slice cells | plan 26,000, specification limit 52,000 (size check 78,000) | 72,380 after synthesis, 97,441 routed without fill and taps (R4), 98,422 after the ECO (R5) | R4, R5 |
 | top cells | plan 16,000, specification limit 32,000 (size check 48,000) | 28,733 after synthesis, 44,111 routed without fill and taps (T11; T8: 45,357) | T11 |
-| SLVT share | at most 28% at each level | slice 0.2% (187 of 95,255 cells in the final netlist, R10); top 0.0% (9 of 39,249 cells in the final netlist, T12); both by `make check-vt-share` | R10, T12 |
+| SLVT share | at most 28% at each level | slice 0.2% (203 of 95,255 cells in the final netlist, R13); top 0.0% (9 of 39,249 cells in the final netlist, T12); both by `make check-vt-share` | R13, T12 |
 | slice start utilization | 54% | 56.7% after placement | C4 (floorplan check) |
 | outline | 2:1 rectangle | 613.44 x 306.72 um (2.000:1); slice 265.32 x 135.0 um; corridor 31.32 um, east channel 11.88 um, spine 80.60 um | T5 (floorplan check on the top) |
 | routing layers | slice to M6, top to M7, M8 and M9 for power | slice signals and pins to M6, top to M7, top supply pins on M9 | floorplan check, C4 and T5 |
 | scan | every flop but the reset synchronizers on a chain, 8 chains per level, 40 ports | slice 8 chains of 1,909 flops, top 8 of 950 or 951, 32 straight through to the slices | floorplan check, C4 and T5 |
 | restart and descent latencies | restart at most 7 cycles uncontended, plus one per contender; descent at most 8 | restart 7, descent 7; a restart that loses the same-cycle arbitration takes 11 (pending) | `make check-latency` on 6c9bdaa |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.29% (sign-off, R10); top 1.31% VDD, 1.61% VSS from the package's bumps, with each slice at the 44.6 mW of its own run (sign-off, T12, with M8 straps every 6.4 um; T11 with 20 um: 3.07% and 3.05%) | R10, T12 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.29% VDD, 0.28% VSS (sign-off, R13); top 1.31% VDD, 1.61% VSS from the package's bumps, with each slice at the 44.6 mW of its own run (sign-off, T12, with M8 straps every 6.4 um; T11 with 20 um: 3.07% and 3.05%) | R13, T12 |
 | testbench | every run passes, all runs under 40 s | 10 of 10 runs pass, 26.4 s together on a loaded machine | signoff bench on e92b977 |
 | coverage | 90% of lines and branches | passes at both levels (slice 99.8% and 99.3%, top 99.9% and 99.5% on 6c9bdaa) | signoff coverage on e92b977 |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | signoff mutants on 9e44181 (`runs/bench_latency_checks.rst`, B2) |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGINES` = 1, frozen at d787a6a and changed once since at the top for per-slice fill registers (b0a3657, for the flat timing overrun at the fill ports), the self-checking testbench and its reference model, the constraints of both levels in modes `func` and `shift`, the Murphi models (`make model`), the outline (613.44 x 306.72 um, now a locked goal at both levels), scan stitching, the floorplans, power grids and clock trees of both levels, timing repair on the global route's wires, both levels through the flow to GDS with a whole `signoff run` each (slice R10, top T12), the top's IR drop within its 2.0% (T12), a slice abstract that an ECO leaves unchanged (R10's is byte for byte R9's), a top clock stage that balances at SS and FF together (T13, `runs/top_clock_t13.rst`), a second ECO round that closes the slice's slew, port skew and clock slew without adding a clock stage (R10), the hand-off views (`make views`) with their own check (`make check-views`), generated pin tables and integration notes (`doc/integration.rst`), and the project's own checks on R10: scan shift through the slice's 8 chains, four-state reset, Vt share, floorplan and scan targets pass, and latencies fail on the one listed miss. Each own check is shown to fail once on a bad input. The bench checks the specification's miss, wake-up, waiting and step-rate bounds.
+Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGINES` = 1, frozen at d787a6a and changed once since at the top for per-slice fill registers (b0a3657, for the flat timing overrun at the fill ports), the self-checking testbench and its reference model, the constraints of both levels in modes `func` and `shift` (the slice's scan ports budgeted for the top's wires in `shift`, commit dc1dbe1), the Murphi models (`make model`), the outline (613.44 x 306.72 um, a locked goal at both levels), scan stitching, the floorplans, power grids and clock trees of both levels, timing repair on the global route's wires, both levels through the flow to GDS with a whole `signoff run` each, the top's IR drop within its 2.0% (T12), a slice abstract that an ECO leaves unchanged, a top clock stage that balances at SS and FF together (T13, `runs/top_clock_t13.rst`), the hand-off views (`make views`) with their own check (`make check-views`), generated pin tables and integration notes (`doc/integration.rst`).
+
+The slice is signed off: R13's whole run ends SIGNOFF PASS, and the project's own checks on it pass (floorplan and scan targets, scan shift through its 8 chains, Vt share, four-state reset), with the latency check failing only on its listed miss. Its ECO converges: the second round routes only its changed nets beside the old wires, with the nets around the pins that once stopped the router (DRT-1231) routed again, and its estimate held within 9 ps once setup repair stopped swapping pins, whose wires the extraction cannot see (`runs/slice_eco2_r11.rst`, `runs/slice_eco_estimate_r11.rst`, `runs/slice_eco2_r12.rst`). A last stage mends hold by a slower threshold voltage, which keeps the routes. Each own check is shown to fail once on a bad input. The bench checks the specification's miss, wake-up, waiting and step-rate bounds.
 
 Open, each with its figure in `signoff/pending`:
-- the slice's setup and hold (R10): the round reached +10.6 ps of setup and +10.0 ps of hold with estimated wires on its new nets, and the route of every net took 26.2 and 10.9 ps back. That route was taken because the route of only the changed nets stopped with DRT-1231 in its third pass at the same two SI pins as in R9, whose cause is not yet established. A trial that also rerouted the 2,025 nets around the three registers where R9 and R10 stopped passed that pass without the stop, and had 1,587 violations left when the session ended (`runs/slice_eco2_r10.rst`);
-- the top's timing (T12 on R7): setup -13.4 ps at node fetch's response registers, which T12's clock stage put 115 ps before the port budgets' reference at SS, hold -5.2 ps at FF from `fetch_req_ready`, and slew at 59 pins, BUFx2 buffers on `ray_in_data` nets that drive two slices each. The top has not been routed on R10's views;
-- flat timing: no top has been built on the slice views that are read, so the view check fails every session; on T12 with R9 the fill ports' top side took up to 792.0 ps of the 695 ps budget, and 31 of 52 port groups missed their hold budget at FF (`runs/flat_timing_budgets.rst`). On T14's global route with R10, with ideal clocks, every functional port group meets its setup budget and three `desc_req` groups miss hold by up to 2.2 ps (`runs/flat_timing_t14.rst`). The scan chains' shift budgets (5,000 ps outside at each level) leave no room for the top's route between them;
-- the slice's constraints still carry the first split (695 ps in, 636 ps out, `-min 0`); the split with its skew terms is derived in the specification (Slice ports) and judged by flat timing only;
+- the top's timing: T12 on R7 is the only routed and signed top (setup -13.4 ps, hold -5.2 ps at FF from `fetch_req_ready`, slew at 59 pins). T16 rebuilds it on R13's views and reached setup +4.1 ps and hold -39.4 ps at FF at its global route (`runs/top_gr_t15.rst`). The top's ECO now goes straight to the second round, which keeps the route and repeats slow inputs, the slices' pins included. A slew limit on every pin in the top's constraints, tried in T15a, cost 33 ps of setup at the global route against the same views (-49.7 ps against -16.8 ps in T15b) and was taken out again. Node fetch's read pointer reaches the fill copies through a chain of fan-out buffers that the placement's repair builds, which sets the top's worst setup paths;
+- flat timing: no top has been routed on the slice views that are read, so the view check fails every session. On T14's global route with R10, with ideal clocks, every functional port group meets its setup budget and three `desc_req` groups miss hold by up to 2.2 ps (`runs/flat_timing_t14.rst`);
+- the levels check, the hand-off views' check and release 1.0, which wait for a signed top on R13;
 - the restart that loses the same-cycle arbitration (11 cycles against 8);
 - the mutants that survive: in the slice 3, 17 and 101 (no port change, or a record order that the specification leaves free), 97 and 102 (the ray store's port sharing, which no bound at the ports catches), at the top 21 and 95 (no port change); the analysis is in `runs/bench_latency_checks.rst`.
+
+Timing and power figures that touch the SRAMs rest on their typical-only views with a 10% derate, and the top's figures on the slice's abstract and timing model, so they are estimates.
 
 ## Using the repository
 
