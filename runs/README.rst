@@ -563,7 +563,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - see the record
      - 46,345 after the global route
      - 
-     - `top_gr_t15.rst`_
+     - `top_route_t16.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -612,3 +612,4 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _slice_eco_estimate_r11.rst: slice_eco_estimate_r11.rst
 .. _top_gr_t15.rst: top_gr_t15.rst
 .. _slice_eco2_r12.rst: slice_eco2_r12.rst
+.. _top_route_t16.rst: top_route_t16.rst

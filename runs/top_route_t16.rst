@@ -1,0 +1,24 @@
+T16: the top on the signed slice's views
+========================================
+
+T16 rebuilds the top from its clock stage on R12's views, which R13 left byte for byte as they were (R13 changed one register inside the slice that drives no boundary path). Its RTL is b0a3657 with the per-slice fill copies, its placement that of T15b (commit a6d6850, the constraints of T14), and it ran in ``/var/cache/wt-main`` at 12 threads, beside R12's and R13's sign-off runs, R13's own checks and a CI trial.
+
+The clock stage and the global route
+------------------------------------
+
+::
+
+   flow: slices, with their insertion slow     4 pins,  939.5 to  945.9 ps, mean  942.7, 0 beyond 30 ps of it
+   flow: clk registers              slow  8059 pins,  934.5 to  971.5 ps, mean  955.1, 0 beyond 30 ps of it
+   flow: slices, with their insertion fast     4 pins,  590.8 to  596.2 ps, mean  593.5, 0 beyond 30 ps of it
+   flow: clk registers              fast  8059 pins,  549.3 to  580.7 ps, mean  565.1, 0 beyond 30 ps of it
+   flow: clock: WNS -2.6 ps, TNS -30.7 ps, SLVT 0 of 45132 cells
+   flow: global_route_first: WNS -157.0 ps, TNS -9145.0 ps, SLVT 0 of 45134 cells
+   flow: global_route: WNS 4.1 ps, TNS 0.0 ps, SLVT 0 of 46345 cells
+
+The clock stage balances the top's registers within 12 ps of the slices' mean at SS and 28 ps at FF. The global route's repair met setup. Its hold repair stalled at node fetch's response registers (-39.4 ps at FF, ``response_data[59]``) after 4 delay cells: these inputs need about 50 ps of delay at FF, and the kit's delay cells cost 2.1 to 2.6 times as much at SS (``top_gr_probe_t14.rst``). The second ECO round's mend step sizes delay cells on the timer at both corners and is the next step for them.
+
+The detailed route
+------------------
+
+The route stage's own global route (no overflow, 697,959 um of wire) read -270.1 ps on the fill copies' paths from node fetch's read pointer, where the global-route stage had met them. The detailed route started from 16,095 violations after its first pass and 3,106 after its second, and was still removing the last 20 in its stubborn-tile passes after 90 minutes.
