@@ -555,12 +555,12 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - T16
      - ``vtu``
      - b0a3657, flow a6d6850
-     - on R12's views (R13's are the same bytes), through the global route and the detailed route
-     - -2.6 after the clock stage, +4.1 after the global route; -270.1 on the route stage's fresh global route
-     - 0 (global route)
-     - global route: -39.4 at FF at node fetch's response registers, stalled
+     - on R12's views (R13's are the same bytes), through the detailed route and the second ECO round's repair; its route of every net not run yet
+     - -2.6 after the clock stage, +4.1 after the global route, -144.4 on the routed extraction, +9.1 estimated after the ECO round
+     - -7,418 (routed)
+     - global route: -39.4 at FF, stalled; ECO round: -23.1 at FF estimated, 39 inputs without setup slack for a delay cell
      - 
-     - see the record
+     - 0 after the twelfth pass
      - 46,345 after the global route
      - 
      - `top_route_t16.rst`_

@@ -21,4 +21,24 @@ The clock stage balances the top's registers within 12 ps of the slices' mean at
 The detailed route
 ------------------
 
-The route stage's own global route (no overflow, 697,959 um of wire) read -270.1 ps on the fill copies' paths from node fetch's read pointer, where the global-route stage had met them. The detailed route started from 16,095 violations after its first pass and 3,106 after its second, and was still removing the last 20 in its stubborn-tile passes after 90 minutes.
+The route stage's own global route (no overflow, 697,959 um of wire) read -270.1 ps on the fill copies' paths from node fetch's read pointer, where the global-route stage had met them. The detailed route went from 16,095 violations after its first pass and 3,106 after its second to 49 after its fifth and 20 after its eighth and ninth (shorts and spacing against the supply straps in the reports of the fifth and tenth passes), and ended clean after its twelfth: 94 minutes of routing, 98 minutes for the stage, at a peak of 27.1 GB, beside R13's sign-off run and a CI trial.
+
+The second ECO round
+--------------------
+
+The top's ECO now passes the routed level straight to the second round (``flow/vtu/eco.tcl``, 8 s, and ``eco_route``, 12 s, with nothing to route). The round's extraction gives the routed top before any repair:
+
+::
+
+   flow: eco2_before: WNS -144.4 ps, TNS -7417.5 ps, SLVT 0 of 46345 cells
+   flow: eco: 1146 repeaters for inputs over 288 ps of slew
+   flow: eco2_repaired: WNS 14.3 ps, TNS 0.0 ps, SLVT 55 of 48108 cells
+   flow: eco: 169 register and macro inputs below 10 ps of hold at the fast corner, 0 other endpoints left
+   flow: eco: 130 delay cells at register and macro inputs for the fast corner
+   flow: eco: 39 inputs left without a cell for want of setup slack (down to 26.6 ps)
+   flow: eco2_estimated: WNS 9.1 ps, TNS 0.0 ps, SLVT 55 of 48238 cells
+   flow: eco2_estimated: hold WNS -23.1 ps
+   flow: eco: 3286 nets changed
+   flow: eco: wires of 41959 nets removed
+
+The worst routed paths run from node fetch's read pointer to the fill copies (-144.4 ps at ``fill_slot[17]_reg``) and from its miss counter into the tracking registers (-112.8 ps), the paths that the route stage's global route had shown. The 1,146 repeaters serve the slow inputs on the routed wires, the slices' ``ray_in`` pins among them, as T14's probe expected. The round repaired setup on its estimate and left hold 23.1 ps short at FF on 39 inputs that have no setup slack for a delay cell, node fetch's south-port registers among them. Its 3,286 changed nets passed the round's limit of 2,000, so the round took the wires off every signal net, and its route (``eco2_route``) has to route the top anew on its guides, about 100 minutes. That route, ``eco_vt``, the final stage and the top's sign-off run have not run yet.
