@@ -41,7 +41,7 @@ The fix was tried on a copy of T14's clock database, on the placement's wires as
    * - every pin over 320 ps, with the design limit
      - 510
      - 0
-   * - setup WNS in this session
+   * - setup WNS in the probe's OpenROAD session
      - -89.2 ps
      - -89.2 ps
    * - cells
