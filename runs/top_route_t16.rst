@@ -41,4 +41,4 @@ The top's ECO now passes the routed level straight to the second round (``flow/v
    flow: eco: 3286 nets changed
    flow: eco: wires of 41959 nets removed
 
-The worst routed paths run from node fetch's read pointer to the fill copies (-144.4 ps at ``fill_slot[17]_reg``) and from its miss counter into the tracking registers (-112.8 ps), the paths that the route stage's global route had shown. The 1,146 repeaters serve the slow inputs on the routed wires, the slices' ``ray_in`` pins among them, as T14's probe expected. The round repaired setup on its estimate and left hold 23.1 ps short at FF on 39 inputs that have no setup slack for a delay cell, node fetch's south-port registers among them. Its 3,286 changed nets passed the round's limit of 2,000, so the round took the wires off every signal net, and its route (``eco2_route``) has to route the top anew on its guides, about 100 minutes. That route, ``eco_vt``, the final stage and the top's sign-off run have not run yet.
+The worst routed paths run from node fetch's read pointer to the fill copies (-144.4 ps at ``fill_slot[17]_reg``) and from its miss counter into the tracking registers (-112.8 ps), the paths that the route stage's global route had shown. The 1,146 repeaters serve the slow inputs on the routed wires, the slices' ``ray_in`` pins among them, as T14's probe expected. The round repaired setup on its estimate and left hold 23.1 ps short at FF on 39 inputs that have no setup slack for a delay cell, node fetch's south-port registers among them. Its 3,286 changed nets passed the round's limit of 2,000, so the round took the wires off every signal net and ended the incremental global route over all of them. That step ran on one thread for more than 40 minutes without finishing, where the route stage's fresh global route of the same nets took 2 minutes, and it was stopped unfinished, so ``eco2.odb`` was not written. A fresh global route when every wire comes off, or a top's own round that keeps its changes under the limit, is the next step; the changes must stay out of the files that the slice's stamps hash, since the slice is signed off. The round's route, ``eco_vt``, the final stage and the top's sign-off run have not run yet.

@@ -4,7 +4,7 @@ Psyllidon-VTU is the sparse-volume traversal unit of a rendering GPU: one tile f
 
 ![The top level after routing (run T12)](runs/images/vtu_final_t12.png)
 
-The design is **not signed off** as a whole. The slice is: run R13 (flow of commit 25abf52, `runs/slice_eco2_r12.rst`) ends its whole `signoff run` with SIGNOFF PASS, 28 checks, setup +1.9 ps at SS and hold +4.9 ps at FF, and the project's own checks pass on it but for the latency check's one listed miss. R13 is R12 with one register swapped to a slower threshold voltage for hold by a new stage that needs no route; R12 was the second ECO round run again with setup repaired without pin swaps, its changed nets routed beside the old wires. The top's latest routed and signed build is still T12, built on the slice's run R7 (flow of commit 7fc7201, `runs/top_route_t12.rst`): setup -13.4 ps at 105 endpoints, hold -5.2 ps at FF on 9 endpoints, slew at 59 pins; its whole run ended FAIL. The top is being rebuilt on R13's views as run T16 (they are byte for byte R12's, on which it started, `runs/top_route_t16.rst`): its global route met setup (+4.1 ps), its detailed route ended clean, the routed extraction reads -144.4 ps at node fetch's fill copies, and the second ECO round estimates +9.1 ps of setup and -23.1 ps of hold at FF. That round changed more nets than its limit, so its route of every net, the final stage and the top's sign-off run are still to run, and flat timing still has no matched pair of routed levels. The figures below come from the runs named, on the commits given in `runs/README.rst`.
+The design is **not signed off** as a whole. The slice is: run R13 (flow of commit 25abf52, `runs/slice_eco2_r12.rst`) ends its whole `signoff run` with SIGNOFF PASS, 28 checks, setup +1.9 ps at SS and hold +4.9 ps at FF, and the project's own checks pass on it but for the latency check's one listed miss. R13 is R12 with one register swapped to a slower threshold voltage for hold by a new stage that needs no route; R12 was the second ECO round run again with setup repaired without pin swaps, its changed nets routed beside the old wires. The top's latest routed and signed build is still T12, built on the slice's run R7 (flow of commit 7fc7201, `runs/top_route_t12.rst`): setup -13.4 ps at 105 endpoints, hold -5.2 ps at FF on 9 endpoints, slew at 59 pins; its whole run ended FAIL. The top is being rebuilt on R13's views as run T16 (they are byte for byte R12's, on which it started, `runs/top_route_t16.rst`): its global route met setup (+4.1 ps), its detailed route ended clean, the routed extraction reads -144.4 ps at node fetch's fill copies, and the second ECO round estimates +9.1 ps of setup and -23.1 ps of hold at FF. That round changed more nets than its limit, and its global route of every net did not finish in 40 minutes, so the round's route, the final stage and the top's sign-off run are still to run, and flat timing still has no matched pair of routed levels. The figures below come from the runs named, on the commits given in `runs/README.rst`.
 
 **RTL freeze** is declared at commit d787a6a, with the outline 613.44 x 306.72 um (2:1) for the top and 265.32 x 135.0 um for each slice, which the slices' 54% start utilization and the floorplan of the specification give. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit. The top's RTL has changed once since, at commit b0a3657, which gives each slice its own copy of node fetch's fill registers, for the flat timing overrun at the fill ports (run T8: 1,055.9 ps at `fill_data[61]` of `u_slice_ne` against the slice's 695 ps).
 
@@ -36,7 +36,7 @@ Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGIN
 The slice is signed off: R13's whole run ends SIGNOFF PASS, and the project's own checks on it pass (floorplan and scan targets, scan shift through its 8 chains, Vt share, four-state reset), with the latency check failing only on its listed miss. Its ECO converges: the second round routes only its changed nets beside the old wires, with the nets around the pins that once stopped the router (DRT-1231) routed again, and its estimate held within 9 ps once setup repair stopped swapping pins, whose wires the extraction cannot see (`runs/slice_eco2_r11.rst`, `runs/slice_eco_estimate_r11.rst`, `runs/slice_eco2_r12.rst`). A last stage mends hold by a slower threshold voltage, which keeps the routes. Each own check is shown to fail once on a bad input. The bench checks the specification's miss, wake-up, waiting and step-rate bounds.
 
 Open, each with its figure in `signoff/pending`:
-- the top's timing: T12 on R7 is the only routed and signed top (setup -13.4 ps, hold -5.2 ps at FF from `fetch_req_ready`, slew at 59 pins). T16 rebuilds it on R13's views: +4.1 ps at its global route, -144.4 ps routed (node fetch's read pointer to the fill copies, and its miss counter), +9.1 ps of setup and -23.1 ps of hold at FF estimated after the second ECO round, whose route of every net is next (`runs/top_route_t16.rst`, `runs/top_gr_t15.rst`). The top's ECO now goes straight to the second round, which keeps the route and repeats slow inputs, the slices' pins included. A slew limit on every pin in the top's constraints, tried in T15a, cost 33 ps of setup at the global route against the same views (-49.7 ps against -16.8 ps in T15b) and was taken out again. Node fetch's read pointer reaches the fill copies through a chain of fan-out buffers that the placement's repair builds, which sets the top's worst setup paths;
+- the top's timing: T12 on R7 is the only routed and signed top (setup -13.4 ps, hold -5.2 ps at FF from `fetch_req_ready`, slew at 59 pins). T16 rebuilds it on R13's views: +4.1 ps at its global route, -144.4 ps routed (node fetch's read pointer to the fill copies, and its miss counter), +9.1 ps of setup and -23.1 ps of hold at FF estimated after the second ECO round, which changed more nets than its limit and did not finish its global route of every net (`runs/top_route_t16.rst`, `runs/top_gr_t15.rst`). The top's ECO now goes straight to the second round, which keeps the route and repeats slow inputs, the slices' pins included. A slew limit on every pin in the top's constraints, tried in T15a, cost 33 ps of setup at the global route against the same views (-49.7 ps against -16.8 ps in T15b) and was taken out again. Node fetch's read pointer reaches the fill copies through a chain of fan-out buffers that the placement's repair builds, which sets the top's worst setup paths;
 - flat timing: no top has been routed on the slice views that are read, so the view check fails every session. On T14's global route with R10, with ideal clocks, every functional port group meets its setup budget and three `desc_req` groups miss hold by up to 2.2 ps (`runs/flat_timing_t14.rst`);
 - the levels check, the hand-off views' check and release 1.0, which wait for a signed top on R13;
 - the restart that loses the same-cycle arbitration (11 cycles against 8);
