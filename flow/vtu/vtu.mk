@@ -85,7 +85,7 @@ $(BUILD)/vtu/eco_route.inputs: $(BUILD)/vtu/eco.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_route.tcl)
 
 $(BUILD)/vtu/eco2.inputs: $(BUILD)/vtu/eco_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/lib/eco2.tcl flow/lib/extract.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/vtu/eco2.tcl flow/lib/extract.tcl)
 
 $(BUILD)/vtu/eco2_route.inputs: $(BUILD)/vtu/eco2.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl)
