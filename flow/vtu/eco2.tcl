@@ -100,10 +100,9 @@ foreach endpoint $endpoints {
   set name [get_full_name $best]
   lassign [[sta::sta_to_db_pin $best] getAvgXY] found x y
   incr branch_cells
-  insert_buffer -load_pins $best -buffer_cell [lindex $sizes 0] \
+  set inst [insert_buffer -load_pins $best -buffer_cell [lindex $sizes 0] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_branch_$branch_cells -net_name eco_branch_net_$branch_cells
-  set inst [get_cells eco_branch_$branch_cells]
+    -buffer_name eco_branch_$branch_cells -net_name eco_branch_net_$branch_cells]
   for {set step 0} {$step < 3} {incr step} {
     set after [eco_pin_slack [get_pins $endpoint] min fast]
     set setup [get_property [get_pins $name] slack_max]
