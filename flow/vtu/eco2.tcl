@@ -60,12 +60,14 @@ eco_estimate_new_nets $nets
 # and through a short branch of two gates into the same AO21, and T16 left
 # them at -23.1 ps of hold at FF with 25 to 31 ps of setup at D, too little
 # for a delay cell there. The delay goes instead on the path's input pin that
-# has the most setup slack, so the paths that set up late keep their time.
+# has the most setup slack, so the paths that set up late keep their time. The
+# smallest delay cell costs about 36 ps at SS, so a pin needs 50 ps of setup
+# slack; a first try with 20 ps took 20 ps of setup at 70 response registers.
 set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells $sizes]
 set branch_cells 0
 set paths [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
-  -endpoint_path_count 1 -slack_max 10 -sort_by_slack]
+  -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
 set endpoints {}
 foreach path $paths {
   set pin [get_property $path endpoint]
@@ -76,11 +78,11 @@ foreach path $paths {
 foreach endpoint $endpoints {
   set path [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint -group_path_count 1] 0]
   set hold [get_property $path slack]
-  if {$hold >= 10} {
+  if {$hold >= 0} {
     continue
   }
   set best ""
-  set best_setup [expr {10 + 2.5 * (10 - $hold)}]
+  set best_setup [expr {max(50, 10 - 2.5 * $hold)}]
   foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
     if {[get_property $pin is_port] || [get_property $pin direction] ne "input"
