@@ -29,7 +29,9 @@ read_constraints_on_tree
 report_stage eco2_before
 set masters [eco_masters]
 set nets [eco_net_names]
-set places [eco_begin]
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+set places [eco_places]
 
 # Move the clock sinks whose edge is slow onto a nearby net of their gate
 # Splitting such nets added stages and wires that this round could not time:
@@ -127,30 +129,22 @@ eco_estimate_new_nets $nets
 report_stage eco2_estimated
 puts "flow: eco2_estimated: hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
-# Place the changes and take the wires off their nets only
-# The first round's count of changed nets stays in eco.changes for its own
-# routing stage.
+# Place the changes
 eco_legalize_padded $masters
-if {[file exists $out/eco.changes]} {
-  file rename -force $out/eco.changes $out/eco1.changes
-}
 set extra [eco_unroute [lsort -unique $eco_extra_nets]]
 puts "flow: eco: wires of $extra clock nets removed for their moved pins"
-# Route the changed nets beside the old wires up to 5,000 of them
-# T16's round changed 3,286 nets, 1,146 of them repeaters on long wires into
-# the slices, and past the library's limit of 2,000 the incremental global
-# route of all 41,959 nets ran over 40 minutes on one thread without an end.
-# The top is sparse beside the slice, whose 12,261 changed nets flooded the
-# incremental detailed route (run E1).
-eco_finish $places 5000
-set channel [open $out/eco.changes]
-set count [expr {[string trim [read $channel]] + $extra}]
-close $channel
+
+# Take the wires off the changed nets and route the level globally anew
+# The incremental global route ran over 40 minutes on one thread for all
+# 41,959 nets of T16 and over 25 minutes for its 3,291 changed nets without
+# an end, where a fresh global route of the level takes 2 minutes. The old
+# wires stay on every other net, and the detailed route keeps them, so only
+# the changed nets follow the new guides.
+set changed [eco_changed_nets $places]
+puts "flow: eco: [llength $changed] nets changed"
+puts "flow: eco: wires of [eco_unroute $changed] nets removed"
+global_route -congestion_iterations 30 -congestion_report_file $out/eco2_congestion.rpt -verbose
 set channel [open $out/eco2.changes w]
-puts $channel $count
+puts $channel [expr {[llength $changed] + $extra}]
 close $channel
-file delete $out/eco.changes
-if {[file exists $out/eco1.changes]} {
-  file rename -force $out/eco1.changes $out/eco.changes
-}
 save_stage eco2
