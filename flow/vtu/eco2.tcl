@@ -40,6 +40,22 @@ set places [eco_places]
 # the first round's lone sinks stood at 62 to 71 ps against 66 ps at TT.
 eco_move_slow_clock_sinks 60
 
+# Take out the delay chains that the moved sinks leave idle
+# A buffer taken out for want of sinks leaves the chain above it driving
+# nothing, and such a net kept its old guides through the fresh global route,
+# which the detailed router refused (DRT-0222 at clkdelay_9089514/Y in T16).
+set idle 1
+while {$idle} {
+  set idle 0
+  foreach net [lsort -unique $eco_extra_nets] {
+    if {[eco_remove_idle_clock_buffer $net]} {
+      set eco_extra_nets [lsearch -all -inline -not -exact $eco_extra_nets $net]
+      set idle 1
+      break
+    }
+  }
+}
+
 # Drive slow inputs through a repeater, repair slew, setup and hold, and
 # mend what hold repair leaves with delay cells sized on the timer
 # Each step after the first is judged with estimated wires on the nets that
