@@ -41,4 +41,24 @@ The top's ECO now passes the routed level straight to the second round (``flow/v
    flow: eco: 3286 nets changed
    flow: eco: wires of 41959 nets removed
 
-The worst routed paths run from node fetch's read pointer to the fill copies (-144.4 ps at ``fill_slot[17]_reg``) and from its miss counter into the tracking registers (-112.8 ps), the paths that the route stage's global route had shown. The 1,146 repeaters serve the slow inputs on the routed wires, the slices' ``ray_in`` pins among them, as T14's probe expected. The round repaired setup on its estimate and left hold 23.1 ps short at FF on 39 inputs that have no setup slack for a delay cell, node fetch's south-port registers among them. Its 3,286 changed nets passed the round's limit of 2,000, so the round took the wires off every signal net and ended the incremental global route over all of them. That step ran on one thread for more than 40 minutes without finishing, where the route stage's fresh global route of the same nets took 2 minutes, and it was stopped unfinished, so ``eco2.odb`` was not written. A fresh global route when every wire comes off, or a top's own round that keeps its changes under the limit, is the next step; the changes must stay out of the files that the slice's stamps hash, since the slice is signed off. The round's route, ``eco_vt``, the final stage and the top's sign-off run have not run yet.
+The worst routed paths run from node fetch's read pointer to the fill copies (-144.4 ps at ``fill_slot[17]_reg``) and from its miss counter into the tracking registers (-112.8 ps), the paths that the route stage's global route had shown. The 1,146 repeaters serve the slow inputs on the routed wires, the slices' ``ray_in`` pins among them, as T14's probe expected. The round repaired setup on its estimate and left hold 23.1 ps short at FF on 39 inputs that have no setup slack for a delay cell, node fetch's south-port registers among them. Its 3,286 changed nets passed the round's limit of 2,000, so the round took the wires off every signal net and ended the incremental global route over all of them. That step ran on one thread for more than 40 minutes without finishing, where the route stage's fresh global route of the same nets took 2 minutes, and it was stopped unfinished, so ``eco2.odb`` was not written.
+
+The top's own second round
+--------------------------
+
+The top now has a round of its own (``flow/vtu/eco2.tcl``), so that the library's round, whose bytes the signed slice's stamps hash, stays as it is. It makes the same repairs and differs in three places.
+
+- The changes are routed globally anew. With a limit of 5,000 the incremental global route took the 3,291 changed nets, ran 25 minutes on one thread and was stopped without an end (the router's incremental mode adds every net that crosses an overflowed region, and it iterates until that region clears). The round now takes the wires off the changed nets only and runs a fresh global route of the level (about a minute at 12 threads). The detailed route keeps the wires of every other net.
+- A fresh global route leaves its old guides on a net that has lost its loads, and the detailed router stopped at once on the net of ``clkdelay_9089514``, whose only load, the clock buffer ``wire8528``, the round had taken out after moving its sinks (``DRT-0222 Pin clkdelay_9089514/Y is not visited by any guide``). The round now takes out each delay buffer that the moved sinks leave idle, up the chain; here it was one.
+- Hold at the request registers is mended on the short branch. ``fetch_req_ready`` reaches each request address register twice, through the load enable (the setup path, through ``clone9609`` and an OA211) and through a NAND2 straight into the same AO21 (the hold path). A probe of T16's routed extraction read the 41 registers at 932 to 936 ps at SS and 568 to 571 ps at FF, where the budgets' reference register (``u_upper_cache.g_queue[3].g_entry[1].stored[40]_reg``) stands at 944.0 ps late at SS and 500.2 ps early at FF: ``fetch_req_addr[27]_reg`` had 62 ps of path at FF against 84 ps needed, and 30 ps of setup slack at D, too little for any delay cell there. The round now puts the delay on the path's input pin with the most setup slack, if that pin has at least 50 ps. A first try with a 20 ps bound put HB1 cells on 70 of node fetch's response registers and took their setup to -20.4 ps; with 50 ps the round put HB3 cells on three short branches:
+
+::
+
+   flow: eco: HB3xp67_ASAP7_75t_R before _43904_/A2, hold at u_node_fetch.request_count[0]_reg/D -23.1 to -15.7 ps, setup there 19.0 ps
+   flow: eco: HB3xp67_ASAP7_75t_R before _44260_/A2, hold at fetch_req_addr[27]_reg/D -21.8 to 7.0 ps, setup there 13.7 ps
+   flow: eco: HB3xp67_ASAP7_75t_R before _44276_/A2, hold at fetch_req_addr[23]_reg/D -20.3 to 1.4 ps, setup there 13.8 ps
+   flow: eco: 3 delay cells on short branches
+   flow: eco2_estimated: WNS 9.1 ps, TNS 0.0 ps, SLVT 55 of 48240 cells
+   flow: eco2_estimated: hold WNS -15.7 ps
+
+The others (34 request registers at -5.5 to -3.3 ps and about 60 of node fetch's response registers at -4.3 to -0.4 ps, each already behind a delay cell of the mend step) have no pin on their hold path with 50 ps of setup slack. Both groups are inputs of the south port, and their hold is set by the budgets' model: the input changes at the reference register's early clock at FF, and the register captures at its own late clock, with the 5% derate on both whole clock paths (about 530 ps each, no common path credited), so each such path needs about 80 ps at FF while its setup window at SS, after 765 ps outside, is about 260 ps. The kit's delay cells cost 2.1 to 2.6 times their FF delay at SS, and moving a register's clock trades 1.65 ps of setup for each picosecond of hold, so neither fits both margins at these registers.
