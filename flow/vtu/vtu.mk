@@ -91,7 +91,7 @@ $(BUILD)/vtu/eco2_route.inputs: $(BUILD)/vtu/eco2.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl)
 
 $(BUILD)/vtu/eco_vt.inputs: $(BUILD)/vtu/eco2_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/vtu/eco_vt.tcl flow/lib/extract.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/vtu/eco_vt.tcl flow/lib/eco_measured.tcl flow/lib/extract.tcl)
 
 $(BUILD)/vtu/final.inputs: $(BUILD)/vtu/eco_vt.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/final.tcl)
