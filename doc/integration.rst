@@ -3,7 +3,7 @@ Integration notes
 
 Psyllidon-VTU is one tile of the GPU, placed once in each multiprocessor cluster. It is a hard block of 613.44 × 306.72 um in ASAP7 that runs at 850 MHz, routes its signals up to M7 and uses M8 and M9 for its power grid. Inside, a top level (``vtu``) holds four placements of one hardened partition (``vtu_slice``). Port behaviour, formats and registers are given in the Psyllidon-VTU interface specification, and the tile's construction in the Psyllidon-VTU specification.
 
-The figures on this page come from the runs named beside them, which are recorded in ``runs/``. This release is built from the top of run T12, which was placed on the slice views of run R7, and the slice of run R9, the second timing ECO on R7's routed slice. The tile is not signed off (see Known limits). Figures that rest on the SRAMs' typical-only models or on the slice's abstract are marked as estimates.
+The figures on this page come from the runs named beside them, which are recorded in ``runs/``. This release is built from the top of run T16 and the slice of run R13. The top was built on slice views that are byte for byte R13's, so the two levels form one assembled tile. The slice is signed off. The top is not, because its final stage reads -54.4 ps of setup at SS, from node fetch's read pointer to the fill copies, and -6.3 ps of hold at FF. The tile is therefore not signed off (see Known limits). Figures that rest on the SRAMs' typical-only models or on the slice's abstract are marked as estimates.
 
 Outline and area
 ----------------
@@ -20,14 +20,14 @@ The outline is fixed, so you can reserve its place in the cluster now. Utilizati
      - core area (um2)
      - utilization of the core
      - standard cells beside the macros
-   * - ``vtu`` (T12)
+   * - ``vtu`` (T16)
      - 613.44 × 306.72
      - 188,154
      - 611.28 × 304.56
      - 186,171
-     - 83.3%
-     - 16.6%
-   * - ``vtu_slice`` (R9)
+     - 83.6%
+     - 17.9%
+   * - ``vtu_slice`` (R13)
      - 265.32 × 135.00
      - 35,818
      - 263.14 × 132.84
@@ -35,7 +35,7 @@ The outline is fixed, so you can reserve its place in the cluster now. Utilizati
      - 61.6%
      - 50.9%
 
-These figures are from the report of ``make pin-tables`` on the final databases of T12 and R9, and the floorplan check reads the same 61.6% on R9's slice. The slice was sized for 54% of its core. Its standard cells take 13,910 um2 and its five SRAMs 7,629 um2, and the top's own cells take 6,171 um2.
+These figures are from the report of ``make pin-tables`` on the final databases of T16 and R13, and the floorplan check reads the same 61.6% on R13's slice. The slice was sized for 54% of its core. Its standard cells take 13,917 um2 and its five SRAMs 7,629 um2, and the top's own cells take 6,687 um2.
 
 Pins and port budgets
 ---------------------
@@ -53,7 +53,7 @@ You supply one clock, ``clk``: 850 MHz (1,176 ps) in functional operation and 10
 
 The tile makes ``clk_axi`` at 425 MHz from ``clk`` through a clock gate, and both share one tree, so you give the tile no second clock. Your clock controller drives ``clk_axi_phase`` high in alternate core cycles, and the tile registers it on ``clk`` within the budget in the table above. The tile's ``clk_axi`` rises three core edges after the edge at which you raise ``clk_axi_phase``, and your AXI4-Lite master must be clocked so that its clock rises with it. The interface specification (Clocks) gives the exact rule. The phase must keep running through both resets, because the divider has no reset. A dropped phase pulse drops one ``clk_axi`` edge, and a phase held high gives one edge, so a wrong phase never adds an edge. In ``test_mode`` the tile uses ``clk`` as ``clk_axi``.
 
-The table gives the latest arrival of the rising edge from the ``clk`` pin at every register and SRAM clock pin, with the clocks propagated on the final netlists and extracted wires of both levels and without the on-chip variation derates. It comes from ``make clock-insertion``, run on the top of T12 with the slice of R9 in every placement.
+The table gives the latest arrival of the rising edge from the ``clk`` pin at every register and SRAM clock pin, with the clocks propagated on the final netlists and extracted wires of both levels and without the on-chip variation derates. It comes from ``make clock-insertion``, run on the top of T16 with the slice of R13 in every placement.
 
 .. list-table::
    :header-rows: 1
@@ -67,62 +67,62 @@ The table gives the latest arrival of the rising edge from the ``clk`` pin at ev
      - spread (ps)
    * - every sink on ``clk``
      - SS
-     - 68,622
-     - 864.2
-     - 1,092.9
-     - 927.1
-     - 228.7
+     - 69,171
+     - 874.4
+     - 1,068.8
+     - 911.5
+     - 194.4
    * - every sink on ``clk``
      - FF
-     - 68,622
-     - 517.3
-     - 698.4
-     - 575.1
-     - 181.1
+     - 69,171
+     - 522.5
+     - 676.2
+     - 569.4
+     - 153.7
    * - the top's registers on ``clk``
      - SS
-     - 7,510
-     - 864.2
-     - 959.2
-     - 918.8
-     - 95.0
+     - 8,059
+     - 878.8
+     - 973.3
+     - 906.6
+     - 94.4
    * - the top's registers on ``clk``
      - FF
-     - 7,510
-     - 517.3
-     - 577.6
-     - 548.6
-     - 60.2
+     - 8,059
+     - 522.5
+     - 606.8
+     - 544.3
+     - 84.3
    * - the registers of one slice (``u_slice_nw``)
      - SS
      - 15,272
-     - 904.5
-     - 1,092.9
-     - 938.5
-     - 188.4
+     - 878.7
+     - 1,068.8
+     - 914.7
+     - 190.1
    * - the registers of one slice (``u_slice_nw``)
      - FF
      - 15,272
-     - 561.5
-     - 698.4
-     - 586.2
-     - 137.0
+     - 548.2
+     - 676.2
+     - 574.0
+     - 128.0
    * - the registers on ``clk_axi``
      - SS
      - 100
-     - 883.4
-     - 891.1
-     - 888.4
-     - 7.8
+     - 877.6
+     - 885.0
+     - 881.6
+     - 7.4
    * - the registers on ``clk_axi``
      - FF
      - 100
-     - 509.2
-     - 516.5
-     - 510.6
-     - 7.3
+     - 505.3
+     - 513.7
+     - 507.5
+     - 8.4
 
-The four slices differ only in where the top's tree reaches them. Their means lie within 18.1 ps of one another at SS and 13.5 ps at FF, and the spread inside each slice is the same in all four. The spread of the whole tile comes mostly from the spread inside the slices. The SRAM clock pins are timed with their typical-only view, so their arrivals are estimates. The top of T12 was balanced against the slice views of R7, not R9, so these figures will change once the top is rebuilt on R9's views.
+The four slices differ only in where the top's tree reaches them. Their means lie within 4.4 ps of one another at SS and 2.3 ps at FF, and the spread inside each slice is the same in all four. The spread of the whole tile comes mostly from the spread inside the slices. The top's registers arrive on average 4 to 8 ps before a slice's at SS and 27 to 30 ps before at FF. The SRAM clock pins are timed with their typical-only view, so their arrivals are estimates.
 
 Resets
 ------
@@ -162,21 +162,21 @@ The tile has 40 scan chains, and every chain runs from a ``scan_in`` pin to the 
      - flops in each chain
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - the top
-     - 950 or 951 (T12)
+     - 1,019 or 1,020 (T16)
    * - ``scan_in[15:8]``, ``scan_out[15:8]``
      - ``u_slice_nw``
-     - 1,909 (R9)
+     - 1,909 (R13)
    * - ``scan_in[23:16]``, ``scan_out[23:16]``
      - ``u_slice_sw``
-     - 1,909 (R9)
+     - 1,909 (R13)
    * - ``scan_in[31:24]``, ``scan_out[31:24]``
      - ``u_slice_ne``
-     - 1,909 (R9)
+     - 1,909 (R13)
    * - ``scan_in[39:32]``, ``scan_out[39:32]``
      - ``u_slice_se``
-     - 1,909 (R9)
+     - 1,909 (R13)
 
-The chain lengths are those that the floorplan check reads on the final databases of T12 and R9. You shift at 100 MHz, so a load of the longest chains takes 1,909 cycles, or 19.09 us. ``make check-scan`` shifted patterns through all 40 chains, 68,694 scan flops, of T12 with R7's slice in every placement.
+The slice's chain lengths are those that the floorplan check reads on R13's final database. The top's are those that T16's placement stitched, because the floorplan check has not been run on T16's final database. You shift at 100 MHz, so a load of the longest chains takes 1,909 cycles, or 19.09 us. ``make check-scan`` passed through the 8 chains of R13's slice alone, 15,272 scan flops, and has not been run on T16. The last run through all 40 chains was on T12 with R7's slice in every placement, where it shifted patterns through 68,694 scan flops.
 
 Hold ``test_mode`` and ``scan_en`` as the table shows. In ``test_mode`` the divider passes ``clk`` as ``clk_axi``, so one clock shifts and captures, and every clock gate is open while ``scan_en`` or ``test_mode`` is 1.
 
@@ -223,30 +223,30 @@ The tile's power was measured by the sign-off power check on the testbench's wor
    * - one slice
      - TT
      - 44.6 mW
-     - sign-off of R9
+     - sign-off of R13
    * - the top's own cells and SRAMs
      - TT
      - 38.3 mW
      - sign-off of T11
 
-The static IR-drop limit of 2.5% per rail is shared between the levels, 2.0% for the top and 0.5% for a slice, because their drops add. The top's analysis draws each slice's power at one node near the slice's centre, which the analysis of run P1 showed, and the slice's own analysis feeds the slice over all its M6 supply pins. Both rest on the SRAMs' counted power and the top's on the slice's abstract, so the sums are estimates.
+The static IR-drop limit of 2.5% per rail is shared between the levels, 2.0% for the top and 0.5% for a slice, because their drops add. The top's analysis draws each slice's power at one node near the slice's centre, which the analysis of run P1 showed, and the slice's own analysis feeds the slice over all its M6 supply pins. Both rest on the SRAMs' counted power and the top's on the slice's abstract, so the sums are estimates. Neither the power nor the drop of the top has been analysed on T16 yet, so the top's figures come from T11 and T12, whose top differs from T16's in its fill registers and its clock stage.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - top (T12)
-     - slice (R4, passing again on R7 and R9)
+     - slice (R13)
      - sum
      - limit
    * - VDD
      - 1.31% (9.15 mV)
-     - 0.31%
-     - 1.62%
+     - 0.29% (2.0 mV)
+     - 1.60%
      - 2.5%
    * - VSS
      - 1.61% (11.3 mV)
-     - 0.28%
+     - 0.28% (1.96 mV)
      - 1.89%
      - 2.5%
 
@@ -269,7 +269,7 @@ The tile's IR-drop analysis assumes that your package feeds each rail through bu
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of each level and writes them under ``build/views/``, one folder for each level.
+``make views`` builds every view from the final routed database of each level and writes them under ``build/views/``, one folder for each level. The views of this release come from T16 and R13.
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +301,36 @@ Hand-off views
 
 The ``vtu`` Liberty model is written from an SDC that leaves out the driving cell on ``clk``, so that the clock port's driver is not counted twice in your own timing. Flat timing of both levels with their parasitics is the reference for the tile's internal paths.
 
+``make check-views`` holds every view to the final files that it came from, each part in a session of its own. A Liberty model passes when each of its setup, hold and clock-to-output arcs lies within 15 ps of the routed level's own timing, with the same driver and load on both sides. On T16 and R13 all 13 parts pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``vtu`` (T16)
+     - ``vtu_slice`` (R13)
+   * - manifest
+     - the 22 views of both levels and their 11 source files match their sizes and SHA-256
+     - one manifest for both levels
+   * - LEF against DEF
+     - outline 613.44 × 306.72 um, 674 pins alike by name, layer and position, M1 to M8 blocked
+     - outline 265.32 × 135.00 um, 608 pins alike, M1 to M6 blocked
+   * - GDS against DEF
+     - one top cell, outline equal to the die, nothing outside it, the slice placed 4 times with 1,094,537 shapes, as in the slice's own GDS
+     - one top cell, outline equal to the die, nothing outside it
+   * - Liberty against the routed level, ``func`` at SS (model minus routed)
+     - setup -8.0 to +8.3 ps, hold -9.6 to +5.0 ps, clock to output -10.3 to -4.6 ps
+     - setup -13.6 to 0.0 ps, hold -1.1 to +9.9 ps, clock to output -7.7 to 0.0 ps
+   * - Liberty against the routed level, ``func`` at FF (model minus routed)
+     - setup -1.3 to +6.9 ps, hold -8.1 to +0.8 ps, clock to output -10.0 to -2.0 ps
+     - setup -7.3 to -5.8 ps, hold +5.4 to +6.9 ps, clock to output -1.7 to +3.9 ps
+
+The ``shift`` models pass within the same ranges. The widest difference is at the slice's ``desc_rsp_node[22]`` at SS, where the model asks 13.6 ps less setup than the routed slice.
+
 Known limits
 ------------
 
-The tile is not signed off. Each level has been through the whole flow to GDS and a whole sign-off run, and the misses of those runs stand with their figures in ``signoff/pending``.
+The tile is not signed off. The slice of R13 passes its whole sign-off run, with +1.9 ps of setup at SS and +4.9 ps of hold at FF. The top of T16 has reached GDS on R13's views, but its final stage misses both setup and hold, and its whole sign-off run has not been recorded yet. The last top with one is T12, built on R7's slice, and its misses stand with their figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -313,35 +339,23 @@ The tile is not signed off. Each level has been through the whole flow to GDS an
      - figure
      - run
    * - setup at SS, top
-     - -13.4 ps at 105 endpoints, TNS -0.79 ns, at node fetch's response registers
-     - T12
+     - -54.4 ps, TNS -0.43 ns, from node fetch's read pointer to the fill copies, in the final stage's own timing
+     - T16
    * - hold at FF, top
-     - -5.2 ps at 9 endpoints, from ``fetch_req_ready`` into the request address registers; met at TT and SS
+     - -6.3 ps, in the final stage's own timing, after one cell on the path into node fetch's request counter was swapped to a slower threshold voltage
+     - T16
+   * - the top's sign-off
+     - Not recorded on T16. On T12 it read -13.4 ps of setup at 105 endpoints, -5.2 ps of hold at FF on 9 endpoints and slew over 320 ps at 59 pins (worst 382.8 ps), and ended FAIL.
      - T12
-   * - setup at SS, slice
-     - -17.9 ps at 30 endpoints, TNS -0.18 ns
-     - R9
-   * - hold at FF, slice
-     - -15.0 ps at 3 endpoints; met at TT and SS
-     - R9
-   * - slew over 320 ps at SS
-     - 59 pins at the top, worst 382.8 ps; 7 pins in the slice, worst 401.0 ps
-     - T12, R9
-   * - clock skew at the slice's port registers
-     - 74 ps at one of 593 registers, against 58.8 ps
-     - R9
-   * - the top is built on R7's slice
-     - The top of T12 holds R7's slice views and GDS, not R9's, so the two final databases do not yet form one assembled tile.
-     - T12, R9
    * - flat timing of both levels
-     - In ``func``, -34.0 ps of setup at SS and -37.7 ps of hold at FF, both R7's own misses inside the slices, and -23.0 ps of setup at the top's endpoints. The top's side of the slices' scan and fill ports takes up to 191 ps more than the slices' budgets.
+     - Not recorded on T16 with R13. On T12 with R7, in ``func``, it read -34.0 ps of setup at SS and -37.7 ps of hold at FF, both R7's own misses inside the slices, and -23.0 ps of setup at the top's endpoints. The top's side of the slices' scan and fill ports took up to 191 ps more than the slices' budgets.
      - T12 with R7
    * - restart under contention
      - A restart that loses the same-cycle arbitration takes 11 cycles against 8.
      - latency script
    * - power and IR drop
-     - Run at TT only, with the SRAMs counted at the analysis figures, so 216.8 mW and the drops above are estimates.
-     - T11, T12, R4
+     - Run at TT only, with the SRAMs counted at the analysis figures, so 216.8 mW and the drops above are estimates. The top's have not been run on T16.
+     - T11, T12, R13
    * - SRAM timing
      - The SRAMs have a typical-only timing view, which every corner uses with a 10% derate, so paths through them are estimates.
      - all runs

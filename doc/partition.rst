@@ -72,4 +72,6 @@ Pin order
 Port budgets
 ------------
 
+The budgets are the slice's own constraints and hold for every run. The measured figures beside them come from flat timing of the top of run T12 with the slice of run R9, a pair that was not built together, because flat timing of the top of T16 with the slice of R13 has not been recorded yet.
+
 .. include:: tables/port_budgets.rst
