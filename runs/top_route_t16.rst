@@ -62,3 +62,39 @@ The top now has a round of its own (``flow/vtu/eco2.tcl``), so that the library'
    flow: eco2_estimated: hold WNS -15.7 ps
 
 The others (34 request registers at -5.5 to -3.3 ps and about 60 of node fetch's response registers at -4.3 to -0.4 ps, each already behind a delay cell of the mend step) have no pin on their hold path with 50 ps of setup slack. Both groups are inputs of the south port, and their hold is set by the budgets' model: the input changes at the reference register's early clock at FF, and the register captures at its own late clock, with the 5% derate on both whole clock paths (about 530 ps each, no common path credited), so each such path needs about 80 ps at FF while its setup window at SS, after 765 ps outside, is about 260 ps. The kit's delay cells cost 2.1 to 2.6 times their FF delay at SS, and moving a register's clock trades 1.65 ps of setup for each picosecond of hold, so neither fits both margins at these registers.
+
+The round's route and the final stage
+-------------------------------------
+
+With these changes the round ran in 217 s (3.4 GB) and changed 3,291 nets. The route of the changed nets stopped once in the first pass of its first attempt, at a pin of an untouched register (``DRT-1231 Pin u_upper_cache.g_lane\[2\].stored_index_base\[29\]_reg/SE does not have access point``). Its second attempt took the wires off the 451 nets within 5 um of that pin as well and went from 22,523 violations after the first pass and 2,502 after the second to 36 after the fourth and none after the eighth: 74 minutes of routing, 91 minutes for the stage with the stopped attempt, at a peak of 24.1 GB, beside a CI trial. The library's ``eco_vt`` stage then stopped in the timer (signal 6 in ``getProperty`` on a path end) after its first swap, because it read the second of the paths found before the swap; the top has its own copy of the stage (``flow/vtu/eco_vt.tcl``), which names the endpoints first and finds each path again. That stage swapped one gate to RVT for hold, and the final stage read:
+
+::
+
+   flow: eco_vt: _43903_ AO21x1_ASAP7_75t_L to AO21x1_ASAP7_75t_R for u_node_fetch.request_count[0]_reg/D, setup 57.7 to 47.9 ps
+   flow: eco_vt: 1 cells swapped, hold WNS -6.3 ps
+   flow: final: WNS -54.4 ps, TNS -427.0 ps, SLVT 355 of 884857 cells
+
+The round estimated +9.1 ps and the route gave -54.4 ps. The worst paths run from node fetch's read pointer to the fill copies again (``fill_data[467]_reg``, -54.4 ps), and from the upper queue into its next entry (-22.2 ps). On both, a repeater that the round put midway along an extracted net reads 31 to 80 ps of wire delay at its input after the route:
+
+::
+
+   place5945/Y (BUFx2_ASAP7_75t_R)           fanout 2, 31.0 fF, slew 257.7, 93.2 ps
+   eco_repeater_31614603/A (BUFx4f_ASAP7_75t_R)     slew 335.3, wire 79.9 ps
+   eco_repeater_31614603/Y                          84.4 ps
+   fill_data[467]_reg/D                             slack -54.4 ps
+
+The round timed such an input with no wire at all. A repeater takes over a load of a net whose extraction has no node at the repeater's input, so the timer gives the input the driver's own arrival, and before the repeater the same load read 110.3 ps of wire (a probe on T16's routed extraction read ``fill_data[467]_reg/D`` at -60.8 ps before any repeater, and at +88.5 ps once repeaters stood at every input over 200 ps of slew with the round's estimates on their new nets). Giving such rewired nets the round's estimated wire instead (a trial of the round, not kept) made them shorter still, 6.7 fF against the 31.0 fF that the route laid, because the top's nets cannot run straight across the slices. Neither estimate holds on these nets, so the error is mended after the route: ``eco_vt`` at the top now first speeds up the cells of each failing setup path one threshold voltage, where the paths through the cell keep 15 ps of hold at FF, which keeps the layout and the routes. A trial of that stage on T16's routed database:
+
+::
+
+   flow: eco_vt: fill_data[467]_reg/D setup -54.4 to 34.7 ps
+   flow: eco_vt: u_upper_cache.g_queue[1].g_entry[1].stored[18]_reg/D setup -22.2 to 4.3 ps
+   flow: eco_vt: u_node_fetch.response_data[53]_reg/D setup -3.1 to 34.1 ps
+   flow: eco_vt: fetch_req_addr[23]_reg/D setup -2.7 to 17.0 ps
+   flow: eco_vt: fetch_req_addr[27]_reg/D setup 0.7 to 20.2 ps
+   flow: eco_vt: 8 cells sped up, setup WNS 2.2 ps
+   flow: eco_vt: _43903_ AO21x1_ASAP7_75t_L to AO21x1_ASAP7_75t_R for u_node_fetch.request_count[0]_reg/D, setup 57.7 to 47.9 ps, hold now -6.3 ps
+   flow: eco_vt: _44211_ NAND2x2_ASAP7_75t_L to NAND2x2_ASAP7_75t_R for fetch_req_addr[26]_reg/D, setup 16.9 to 7.4 ps, hold now 2.9 ps
+   flow: eco_vt: 2 cells swapped, hold WNS -6.3 ps
+
+That trial leaves 35 endpoints below 0 ps of hold at FF: ``u_node_fetch.request_count[0]_reg`` at -6.3 ps with 4.5 ps of setup, and 34 of node fetch's response registers at -3.0 to 0.0 ps with 15 to 21 ps of setup, whose paths (pin, input buffer, delay cell) are RVT already, so no slower voltage is left to them.
