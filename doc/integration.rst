@@ -218,24 +218,24 @@ The tile's power was measured by the sign-off power check on the testbench's wor
      - run
    * - the tile, with its four slices
      - TT
-     - 216.8 mW
-     - sign-off of T11, recorded in ``runs/signoff.csv``, with each slice at its own run's power
+     - 217.0 mW
+     - sign-off of T16, recorded in ``runs/signoff.csv``, with each slice at its own run's power
    * - one slice
      - TT
      - 44.6 mW
      - sign-off of R13
    * - the top's own cells and SRAMs
      - TT
-     - 38.3 mW
-     - sign-off of T11
+     - 38.5 mW
+     - sign-off of T16, the tile's power less four slices at 44.62 mW
 
-The static IR-drop limit of 2.5% per rail is shared between the levels, 2.0% for the top and 0.5% for a slice, because their drops add. The top's analysis draws each slice's power at one node near the slice's centre, which the analysis of run P1 showed, and the slice's own analysis feeds the slice over all its M6 supply pins. Both rest on the SRAMs' counted power and the top's on the slice's abstract, so the sums are estimates. Neither the power nor the drop of the top has been analysed on T16 yet, so the top's figures come from T11 and T12, whose top differs from T16's in its fill registers and its clock stage.
+The static IR-drop limit of 2.5% per rail is shared between the levels, 2.0% for the top and 0.5% for a slice, because their drops add. The top's analysis draws each slice's power at one node near the slice's centre, which the analysis of run P1 showed, and the slice's own analysis feeds the slice over all its M6 supply pins. Both rest on the SRAMs' counted power and the top's on the slice's abstract, so the sums are estimates. The top's drop below is T16's, and T12 read the same.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - top (T12)
+     - top (T16)
      - slice (R13)
      - sum
      - limit
@@ -330,7 +330,7 @@ The ``shift`` models pass within the same ranges. The widest difference is at th
 Known limits
 ------------
 
-The tile is not signed off. The slice of R13 passes its whole sign-off run, with +1.9 ps of setup at SS and +4.9 ps of hold at FF. The top of T16 has reached GDS on R13's views, but its final stage misses both setup and hold, and its whole sign-off run has not been recorded yet. The last top with one is T12, built on R7's slice, and its misses stand with their figures in ``signoff/pending``.
+The tile is not signed off. The slice of R13 passes its whole sign-off run, with +1.9 ps of setup at SS and +4.9 ps of hold at FF. The top of T16, built on R13's views, passes 25 of its sign-off checks, DRC, LVS, IR drop and the levels check among them, and meets setup after its last stage, but it misses hold at FF and slew, and its misses stand with their figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -339,23 +339,23 @@ The tile is not signed off. The slice of R13 passes its whole sign-off run, with
      - figure
      - run
    * - setup at SS, top
-     - -54.4 ps, TNS -0.43 ns, from node fetch's read pointer to the fill copies, in the final stage's own timing
+     - Met, +1.4 ps in sign-off's timing checks after the last stage sped up 8 cells by threshold voltage. The whole sign-off run before that stage read -54.4 ps at 23 endpoints, from node fetch's read pointer to the fill copies.
      - T16
    * - hold at FF, top
-     - -6.3 ps, in the final stage's own timing, after one cell on the path into node fetch's request counter was swapped to a slower threshold voltage
+     - -6.0 ps on 32 inputs of the south port (node fetch's request counter from ``fetch_req_ready``, and its response registers), in sign-off's timing checks. Keep your L1's hold margin at these pins above what the budgets assume until this is closed.
      - T16
    * - the top's sign-off
-     - Not recorded on T16. On T12 it read -13.4 ps of setup at 105 endpoints, -5.2 ps of hold at FF on 9 endpoints and slew over 320 ps at 59 pins (worst 382.8 ps), and ended FAIL.
-     - T12
+     - FAIL. Beside hold, slew is over 320 ps at 234 pins at SS (worst 632.7 ps, 209 of them the inputs of the last ECO round's repeaters) and over 60 ps at 4 clock pins at TT (worst 99.3 ps).
+     - T16
    * - flat timing of both levels
-     - Not recorded on T16 with R13. On T12 with R7, in ``func``, it read -34.0 ps of setup at SS and -37.7 ps of hold at FF, both R7's own misses inside the slices, and -23.0 ps of setup at the top's endpoints. The top's side of the slices' scan and fill ports took up to 191 ps more than the slices' budgets.
-     - T12 with R7
+     - In ``func``, setup is met (+1.9 ps) and hold misses at FF by 7.3 ps on 45 endpoints, 44 of them the top's. One port group's top side overruns its setup budget (``hit_out`` of ``u_slice_se``, 679.4 ps against 636 ps), and 38 of the 56 functional groups exceed their hold budgets on one side at FF (``runs/flat_timing_t16.rst``).
+     - T16 with R13
    * - restart under contention
      - A restart that loses the same-cycle arbitration takes 11 cycles against 8.
      - latency script
    * - power and IR drop
-     - Run at TT only, with the SRAMs counted at the analysis figures, so 216.8 mW and the drops above are estimates. The top's have not been run on T16.
-     - T11, T12, R13
+     - Run at TT only, with the SRAMs counted at the analysis figures, so the 217.0 mW of T16 and the drops above are estimates.
+     - T11, T16, R13
    * - SRAM timing
      - The SRAMs have a typical-only timing view, which every corner uses with a 10% derate, so paths through them are estimates.
      - all runs

@@ -554,16 +554,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - `slice_eco2_r12.rst`_; SIGNOFF PASS
    * - T16
      - ``vtu``
-     - b0a3657, flow a6d6850
-     - on R12's views (R13's are the same bytes), through the detailed route and the second ECO round's repair; its route of every net not run yet
-     - -2.6 after the clock stage, +4.1 after the global route, -144.4 on the routed extraction, +9.1 estimated after the ECO round
-     - -7,418 (routed)
-     - global route: -39.4 at FF, stalled; ECO round: -23.1 at FF estimated, 39 inputs without setup slack for a delay cell
+     - b0a3657, flow a6d6850 to the route, then 0e760d3
+     - on R12's views (R13's are the same bytes): the top's own second ECO round (fresh global route after the changes), its route of the changed nets, eco_vt, final, GDS; a whole sign-off run before the eco_vt stage gained its setup step, and the timing checks after it
+     - -2.6 after the clock stage, +4.1 after the global route, -144.4 on the routed extraction, +9.1 estimated after the ECO round, -54.4 after its route (whole sign-off), +1.4 after eco_vt (sign-off timing checks)
+     - -7,418 (routed), -427 after the round's route, 0 after eco_vt
+     - sign-off: -6.0 at FF on 32 endpoints (request_count[0] and node fetch's response registers)
      - 
-     - 0 after the twelfth pass
-     - 46,345 after the global route
+     - 0 after the round's route (second attempt)
+     - 48,240 after the ECO round
      - 
-     - `top_route_t16.rst`_
+     - `top_route_t16.rst`_, `flat_timing_t16.rst`_; SIGNOFF FAIL (clocks: slew at 4 clock pins at TT; slack: hold; electrical: slew at 234 pins)
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -613,3 +613,4 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _top_gr_t15.rst: top_gr_t15.rst
 .. _slice_eco2_r12.rst: slice_eco2_r12.rst
 .. _top_route_t16.rst: top_route_t16.rst
+.. _flat_timing_t16.rst: flat_timing_t16.rst

@@ -98,3 +98,66 @@ The round timed such an input with no wire at all. A repeater takes over a load 
    flow: eco_vt: 2 cells swapped, hold WNS -6.3 ps
 
 That trial leaves 35 endpoints below 0 ps of hold at FF: ``u_node_fetch.request_count[0]_reg`` at -6.3 ps with 4.5 ps of setup, and 34 of node fetch's response registers at -3.0 to 0.0 ps with 15 to 21 ps of setup, whose paths (pin, input buffer, delay cell) are RVT already, so no slower voltage is left to them.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/vtu.toml --record`` ran on T16 before ``eco_vt`` gained its setup step (commit 74b7e62, final stage at -54.4 ps), in 67 minutes at ``-j 6``, beside flat timing, the hand-off views and their check:
+
+::
+
+   SIGNOFF FAIL vtu (not signed off): 25 passed; failed: clocks, levels; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail setup/func/SS: -0.054434 ns (at least 0), u_node_fetch.buffer_read_pointer[1]_reg/QN to fill_data[467]_reg/D; 23 of 18595 endpoints miss, by 0.427 ns in all
+   fail hold/func/FF: -0.005993 ns (at least 0), fetch_req_ready to u_node_fetch.request_count[0]_reg/D; 32 of 18593 endpoints miss, by 0.04477 ns in all
+   fail slew/func/SS: 234 pins over; worst eco_repeater_4114328/A 0.6327 ns (at most 0.32), eco_repeater_4014327/A 0.6326 ns (at most 0.32)
+   fail slew/func/TT: 99.333 ps (at most 60), u_upper_cache.g_queue[3].g_entry[0].stored[45]_reg/CLK; 4 of 8159 pins over
+   fail pending/*: nothing fails under the pending row vtu:levels: remove the row
+
+Every other check passed, DRC and LVS among them, and the levels check found the slice's views and GDS as the top was built on them, so its only failure was the stale pending row. The static IR drop is 1.31% on VDD and 1.61% on VSS, T12's figures, with each slice at the 44.62 mW of its own run; the tile's power is 216.96 mW. The rebuilt ``eco_vt`` and final stages (commit 0e760d3; the trial's swaps, with the final stage's extraction at +1.4 ps and TNS 0) were then judged by the timing checks alone (``signoff run --only slack,clocks,electrical --out build/signoff-t16b``):
+
+::
+
+   fail pending/setup/func/SS: nothing fails under the pending row vtu:slack:setup/func/SS: remove the row
+   fail hold/func/FF: -0.005993 ns (at least 0), fetch_req_ready to u_node_fetch.request_count[0]_reg/D; 32 of 18593 endpoints miss, by 0.04477 ns in all
+   figures: period_ns=1.176 setup_slack_ns=0.001423 hold_slack_ns=-0.005993
+
+Setup is met at the top, by 1.4 ps on sign-off's own extraction. Hold misses by 6.0 ps at FF on 32 inputs of the south port, the clock slew at the four registers and the 234 slew violations are unchanged, since the stage changes no wire and no clock cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T16
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - slew over 320 ps at SS
+     - clock slew over 60 ps at TT
+   * - routed, before the second round
+     - -144.4
+     - 
+     - 
+     - 
+   * - the round's estimate
+     - +9.1
+     - -15.7
+     - 
+     - 
+   * - after the round's route (whole sign-off)
+     - -54.4 (23 endpoints)
+     - -6.0 (32)
+     - 234 pins
+     - 4 pins
+   * - after eco_vt's setup step (timing checks)
+     - +1.4
+     - -6.0 (32)
+     - 234 pins
+     - 4 pins
+
+Before the eco_vt rerun the build's ``eco2.odb`` had been overwritten by the trial of the rewired-net estimate. It was made again by its own stage and came out byte for byte as before (SHA-1 922a59a6), so its route was kept: the route's input stamp was written again by its own rule and the routed database's date set after it, instead of a 91-minute route of the same input.
+
+What is left and what comes next
+--------------------------------
+
+- The slew at the repeaters' inputs: 209 of the 234 pins. The round places a repeater midway on the straight line between driver and load; the routes to them, and why they run longer, have not been read yet. A repeater beside the driver, or a larger driver, drives the long wire from its start, and the round can time that without a node at the repeater.
+- The four clock pins behind ``wire8537``: a move of that buffer beside its registers, or a split at the registers, needs a route of two clock nets.
+- Hold at the south port's inputs, after three attempts, with the reason in ``signoff/pending``.
+- Each of these needs another route of changed nets (about 90 minutes) and a whole sign-off run (67 minutes).
