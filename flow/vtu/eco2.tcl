@@ -1,5 +1,9 @@
 # Top second timing ECO, on the routed level
 
+# This copy of the library's stage differs where its comments say. The
+# library's file stays as the signed slice was built with it, because the
+# slice's stamps hash it; the two join again at the slice's next rebuild.
+
 source flow/lib/flow.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_measured.tcl

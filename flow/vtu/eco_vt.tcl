@@ -1,4 +1,8 @@
-# Top hold ECO by threshold voltage, on the routed level
+# Top timing ECO by threshold voltage, on the routed level
+
+# This copy of the library's stage differs where its comments say. The
+# library's file stays as the signed slice was built with it, because the
+# slice's stamps hash it; the two join again at the slice's next rebuild.
 
 source flow/lib/flow.tcl
 source flow/lib/eco_measured.tcl
