@@ -157,7 +157,17 @@ Before the eco_vt rerun the build's ``eco2.odb`` had been overwritten by the tri
 What is left and what comes next
 --------------------------------
 
-- The slew at the repeaters' inputs: 209 of the 234 pins. The round places a repeater midway on the straight line between driver and load; the routes to them, and why they run longer, have not been read yet. A repeater beside the driver, or a larger driver, drives the long wire from its start, and the round can time that without a node at the repeater.
+- The slew at the repeaters' inputs: 209 of the 234 pins. The round places a repeater midway on the straight line between driver and load, and in the spine that point often falls inside the block of the four upper-node SRAMs (about x = 288 to 328 um), so the legalizer moves it to that block's nearer edge, which is as often the far side from the driver. A probe of T16's final database:
+
+  ::
+
+     _36137_/Y (INVx2)       at (326.3, 116.0)   drives eco_repeater_4114328/A at (287.3, 114.3)
+     eco_repeater_4114328/Y                      drives _37827_/A2 at (286.0, 111.4); asked for at (306.0, 113.8)
+     place6729/Y (BUFx3)     at (266.2, 139.5)   drives eco_repeater_1614303/A at (329.5, 104.6)
+     eco_repeater_1614303/Y                      drives u_slice_se/ray_in_data[75] at (347.1, 71.0); asked for at (306.7, 105.2)
+     place5945/Y (BUFx2)     at (274.2, 102.7)   drives eco_repeater_31614603/A at (328.2, 106.2)
+
+  The weak driver then drives a wire around the SRAM block, and the repeater has nothing left to do. A repeater placed on the driver's side of any macro, or a larger driver, drives the long wire from its start, and the round can time that without a node at the repeater.
 - The four clock pins behind ``wire8537``: a move of that buffer beside its registers, or a split at the registers, needs a route of two clock nets.
 - Hold at the south port's inputs, after three attempts, with the reason in ``signoff/pending``.
 - Each of these needs another route of changed nets (about 90 minutes) and a whole sign-off run (67 minutes).

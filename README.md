@@ -39,7 +39,7 @@ The top on the signed slice's views (T16) passes 25 of sign-off's checks, DRC, L
 
 Open, each with its figure in `signoff/pending`:
 - the top's hold at FF: -6.0 ps on 32 inputs of the south port (`u_node_fetch.request_count[0]_reg` from `fetch_req_ready`, and node fetch's response registers). Each input must cover the 5% derate on both whole clock paths between the budgets' reference register and its own, about 80 ps at FF within a setup window of about 260 ps at SS. Delay cells sized on the timer, delay cells on the short branch of each path and slower threshold voltages have been tried (`runs/top_route_t16.rst`);
-- the top's slew: 234 pins over 320 ps at SS, 209 of them the inputs of the repeaters that the second ECO round put midway between slow inputs and their drivers and timed without wire; and 4 clock pins over 60 ps at TT behind one clock buffer about 50 um from its registers. Both need a further ECO round with its route;
+- the top's slew: 234 pins over 320 ps at SS, 209 of them the inputs of the repeaters that the second ECO round put midway between slow inputs and their drivers, where the legalizer often moved them to the far side of the upper-node SRAM block and the old drivers reach them over long wires; and 4 clock pins over 60 ps at TT behind one clock buffer about 50 um from its registers. Both need a further ECO round with its route;
 - flat timing (T16 with R13): `func` setup is met (+1.9 ps), hold misses at FF by 7.3 ps on 45 endpoints (44 of them the top's), one port group's top side overruns its setup budget (`hit_out` of `u_slice_se`, 679.4 ps against 636 ps), and 38 of 56 port groups exceed their hold budgets at FF on one side although the flat path meets hold;
 - release 1.0, which waits for a signed top;
 - the restart that loses the same-cycle arbitration (11 cycles against 8);
