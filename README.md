@@ -17,7 +17,7 @@ The design is **not signed off** as a whole. The slice is: run R13 (flow of comm
 | throughput | at least 1.0 voxel test per engine per cycle | 1.0088 (`FIGURE steps_per_engine_cycle`, workload run) | signoff bench on the RTL of 6c9bdaa |
 | engines per slice | 1 to 3, plan 2 | 1, chosen by trial synthesis | `runs/engines.rst` |
 | slice cells | plan 26,000, specification limit 52,000 (size check 78,000) | 72,380 after synthesis, 97,441 routed without fill and taps (R4), 98,422 after the ECO (R5) | R4, R5 |
-| top cells | plan 16,000, specification limit 32,000 (size check 48,000) | 28,733 after synthesis, 44,111 routed without fill and taps (T11; T8: 45,357) | T11 |
+| top cells | plan 16,000, specification limit 32,000 (size check 48,000) | 29,997 after synthesis of the RTL of b0a3657 (sign-off's size check, T16), 42,877 in the final netlist (T16, counted by `make check-vt-share`; T11: 44,111) | T16 |
 | SLVT share | at most 28% at each level | slice 0.2% (203 of 95,255 cells in the final netlist, R13); top 0.1% (58 of 42,877 cells in the final netlist, T16); both by `make check-vt-share` | R13, T16 |
 | slice start utilization | 54% | 56.7% after placement | C4 (floorplan check) |
 | outline | 2:1 rectangle | 613.44 x 306.72 um (2.000:1); slice 265.32 x 135.0 um; corridor 31.32 um, east channel 11.88 um, spine 80.60 um | T5 (floorplan check on the top) |
