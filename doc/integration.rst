@@ -51,7 +51,7 @@ Clocks
 
 You supply one clock, ``clk``: 850 MHz (1,176 ps) in functional operation and 100 MHz (10 ns) while you shift the scan chains. The tile's constraints give it 35 ps of setup uncertainty, 8 ps of hold uncertainty and no source latency, so the jitter of your clock must fit in those figures.
 
-The tile makes ``clk_axi`` at 425 MHz from ``clk`` through a clock gate, and both share one tree, so you give the tile no second clock. Your clock controller drives ``clk_axi_phase`` high in alternate core cycles, and the tile registers it on ``clk`` within the budget in the table above. The tile's ``clk_axi`` rises three core edges after the edge at which you raise ``clk_axi_phase``, and your AXI4-Lite master must be clocked so that its clock rises with it. The interface specification (Clocks) gives the exact rule. The phase must keep running through both resets, because the divider has no reset. A dropped phase pulse drops one ``clk_axi`` edge, and a phase held high gives one edge, so a wrong phase never adds an edge. In ``test_mode`` the tile uses ``clk`` as ``clk_axi``.
+The tile makes ``clk_axi`` at 425 MHz from ``clk`` through a clock gate, and both share one tree, so you give the tile no second clock. The Liberty models time the ``s_axi_*`` pins against ``clk``. Give each path between them and your AXI4-Lite master a multicycle of 2 cycles of ``clk`` for setup and 1 for hold, counted from the ``clk`` edge at which ``clk_axi`` rises. Your clock controller drives ``clk_axi_phase`` high in alternate core cycles, and the tile registers it on ``clk`` within the budget in the table above. The tile's ``clk_axi`` rises three core edges after the edge at which you raise ``clk_axi_phase``, and your AXI4-Lite master must be clocked so that its clock rises with it. The interface specification (Clocks) gives the exact rule. The phase must keep running through both resets, because the divider has no reset. A dropped phase pulse drops one ``clk_axi`` edge, and a phase held high gives one edge, so a wrong phase never adds an edge. In ``test_mode`` the tile uses ``clk`` as ``clk_axi``.
 
 The table gives the latest arrival of the rising edge from the ``clk`` pin at every register and SRAM clock pin, with the clocks propagated on the final netlists and extracted wires of both levels and without the on-chip variation derates. It comes from ``make clock-insertion``, run on the top of T17 with the slice of R13 in every placement.
 
@@ -138,12 +138,12 @@ Resets
      - outputs held at 0
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - 3 cycles of ``clk`` after the pin falls or rises
-     - ``ray_ready``, ``hit_valid``, ``fetch_req_valid`` and ``fetch_rsp_credit``, from 3 cycles after the pin falls until the core is ready
+     - ``clk`` edge 4 after the pin falls or rises, the first edge after the change counted as edge 1
+     - ``ray_ready``, ``hit_valid``, ``fetch_req_valid`` and ``fetch_rsp_credit``, from ``clk`` edge 4 after the pin falls until the core is ready
    * - ``s_axi_aresetn``
      - 4 cycles of ``clk_axi`` (8 of ``clk``)
-     - 3 cycles of ``clk_axi`` after the pin falls or rises
-     - every ready and valid of the AXI4-Lite port, from 2 cycles of ``clk_axi`` after the pin falls until the reset has ended
+     - ``clk_axi`` edge 3 after the pin falls or rises, counted in the same way
+     - every ready and valid of the AXI4-Lite port, from ``clk_axi`` edge 3 after the pin falls until the slave runs again at ``clk_axi`` edge 3 after the pin rises
 
 At power-up, start ``clk`` and ``clk_axi_phase``, hold both resets low for at least 8 cycles of ``clk`` and release them. No port accepts a transfer while the logic behind it is in reset, so you send the first ray when ``ray_ready`` rises. After the core reset the tile grants its 8 fetch credits, one in each cycle, starting within 4 cycles after ``rst_n`` rises. While only the core is in reset, the register block still answers, and ``STATUS.CORE_RESET`` reads 1 until the core reset has ended.
 
@@ -284,7 +284,7 @@ Hand-off views
      - ``vtu.lef``, abstract for chip placement: outline, signal pins on their edges and layers, M1 to M8 blocked outside the pins, M9 supply pins with each bump's feed points as a bump port
      - ``vtu_slice.lef``, abstract with the pin order that all four placements share, M1 to M6 blocked
    * - Liberty
-     - ``vtu_MODE_CORNER.lib`` for ``func`` and ``shift`` at ``slow`` (SS) and ``fast`` (FF), each written with one corner
+     - ``vtu_MODE_CORNER.lib`` for ``func`` and ``shift`` at ``slow`` (SS) and ``fast`` (FF), each written with one corner, with every ``s_axi_*`` arc against ``clk`` (Clocks gives the multicycle that those arcs need)
      - ``vtu_slice_MODE_CORNER.lib``, the same four
    * - netlist
      - ``vtu.v``, Verilog with the slice as a cell

@@ -301,13 +301,15 @@ The AXI4-Lite slave has a 12-bit byte address, 32-bit data and one transaction o
      - RW
      - upper-node address bits 35:32 in 3:0
 
+Bits that the table does not list read as 0 and are ignored on write.
+
 ``IDLE`` is 1 when no ray is anywhere in the tile, from the ray port to the hit port, and no fetch request is waiting for its response. The counters are 48 bits wide, count from the end of the core reset and wrap. ``CYCLES`` counts every core cycle, ``STEPS`` every voxel test, ``RAYS`` every ray transfer, ``RECORDS`` every hit-port transfer and ``FETCHES`` every fetch request transfer. A write with ``SNAPSHOT`` set copies all five into the snapshot registers in one core cycle, so differences between two snapshots belong to the same window.
 
 **Idle-only writes.** The root table and ``FLUSH`` change only while the tile is idle. A write to a ``ROOT_*`` register or a ``CONTROL`` write with ``FLUSH`` set returns SLVERR and changes nothing, ``SNAPSHOT`` included, unless ``IDLE`` is 1 in the core cycle in which the tile acts on it. A ray that arrives in that same cycle sees the new table. ``FLUSH`` clears the valid tags of the upper-node, lower-node and leaf caches. Every accepted write to any ``ROOT_*`` register of entry ``i`` also clears the valid tag of upper-node slot ``i``, so a rewritten entry is fetched afresh without a flush.
 
-**Core reset.** While the core is in reset ``STATUS.CORE_RESET`` reads 1, reads of the counters and the root table return SLVERR and data 0, and writes to ``CONTROL`` and the root table return SLVERR and change nothing. ``ID``, ``CONFIG`` and ``STATUS`` read normally.
+**Core reset.** While the core is in reset ``STATUS.CORE_RESET`` reads 1, reads of the counters and the root table return SLVERR and data 0, and writes to ``CONTROL`` and the root table return SLVERR and change nothing. ``ID``, ``CONFIG``, ``STATUS`` and ``CONTROL`` read normally.
 
-Address bits 1:0 are not decoded. ``STATUS.IDLE`` reads 1 while the core is in reset. A read and a write of the same register accepted in the same ``clk_axi`` cycle may see each other in either order.
+Address bits 1:0 are not decoded. ``STATUS.IDLE`` reads 1 while the core is in reset. A read and a write of the same register accepted in the same ``clk_axi`` cycle may see each other in either order. Otherwise a read sees every write whose address and data were both accepted in an earlier ``clk_axi`` cycle, and no other.
 
 Clocks
 ------
@@ -329,15 +331,17 @@ Both resets are synchronized in the tile and may be asserted and released at any
      - what it clears
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - every ray and record in the tile (none is returned), all cache tags, the root table, the counters and their snapshots, and the fetch credits
+     - every ray and record in the tile (none is returned), all cache tags, the root table (every field reads 0), the counters and their snapshots, and the fetch credits
    * - ``s_axi_aresetn``
      - 4 cycles of ``clk_axi``
      - the AXI4-Lite slave: any transaction in progress is dropped
 
-No port accepts a transfer while the logic behind it is in reset. Because both resets pass a synchronizer, the tile acts on a reset 3 cycles of its clock after the pin falls and on its end 3 cycles after the pin rises. From 3 cycles after ``rst_n`` falls until its logic is ready, ``ray_ready``, ``hit_valid``, ``fetch_req_valid`` and ``fetch_rsp_credit`` are 0, and from 2 cycles of ``clk_axi`` after ``s_axi_aresetn`` falls the same holds for the AXI4-Lite outputs. During the AXI4-Lite reset every ready and valid output of the AXI4-Lite port is 0. The AXI4-Lite reset alone leaves rays in flight, the root table and the counters as they were. A write that was in progress when it came has either taken effect in full or not at all. The core reset alone leaves the AXI4-Lite slave running, with the responses given above.
+No port accepts a transfer while the logic behind it is in reset. Count the first rising edge of a reset's clock after its pin changes as edge 1. ``ray_ready``, ``hit_valid``, ``fetch_req_valid`` and ``fetch_rsp_credit`` are 0 from ``clk`` edge 4 after ``rst_n`` falls, and the core runs again from edge 4 after it rises. The AXI4-Lite outputs are 0 from ``clk_axi`` edge 3 after ``s_axi_aresetn`` falls, and the slave runs again from ``clk_axi`` edge 3 after it rises. During the AXI4-Lite reset every ready and valid output of the AXI4-Lite port is 0. The AXI4-Lite reset alone leaves rays in flight, the root table and the counters as they were. A write that was in progress when it came has either taken effect in full or not at all. The core reset alone leaves the AXI4-Lite slave running, with the responses given above.
 
 Latency and throughput
 ----------------------
+
+The tile gives each group of 8 consecutive rays to one slice, the slices in the order NW, SW, NE, SE, and moves on early when a slice has no free ray slot. The bounds below that are stated for a slice apply to the rays that it takes.
 
 These figures describe the implementation. The latency script measures the restart, fill and descent figures. The testbench checks the engine's step rate, the miss, wake-up and waiting bounds, and the uncontended restart at the ports: a ray that crosses into a cached leaf under the same lower node, alone in the tile, tests its first voxel in the new leaf at most 8 cycles after its last test in the old one (the step that leaves the leaf, then the 7 cycles below).
 

@@ -41,7 +41,7 @@ Top (``vtu``):
    * - ``vtu_ray_port``
      - ray input skid buffer and hit output register at the west pins, and one pipeline stage each way along the ray corridor
    * - ``vtu_dispatch``
-     - sends rays to slices against per-slice credits, in groups of consecutive rays to one slice, so that neighbouring rays share that slice's caches
+     - sends each group of 8 consecutive rays to one slice against per-slice credits, so that neighbouring rays share that slice's caches
    * - ``vtu_hit_merge``
      - merges the four slices' record streams into one
    * - ``vtu_root_table``
@@ -270,7 +270,7 @@ Each level builds its own tree, with M5's wire resistance and capacitance, becau
 
 The tree builder treats each clock gate as a macro sink and balances it with the free registers, so in the slice the registers behind a gate arrived up to about 290 ps after the free ones. The slice's flow therefore delays every clock gate whose registers arrive early, every early SRAM clock pin and every early leaf net of the free registers with a chain of buffers, toward the 90th percentile of the register arrivals.
 
-The top's tree is built in parts. A root buffer at the ``clk`` port feeds three branches. A trunk of BUFx24 buffers runs down the spine to a hub north of the upper-node SRAMs, and two branches of equal length run from it down the strips beside the SRAMs, with a buffer beside each slice's clock pin. The top's clock gates and its free registers each get a tree from the builder below a root buffer of their own, and so does every gate's output, none balanced against another. The clock divider's gate hangs on the root, so ``clk_axi`` starts with almost no source latency and its share of the latency lies behind the gate. A session with both corners loaded takes a generated clock's source latency from the wrong corner, and a late-fed divider showed hold misses of about 400 ps there that a one-corner analysis does not have. The flow then reads every sink's arrival, the slices' counted with the insertion delay of their slow Liberty view, and delays each early branch at its highest point with a chain of buffers, toward the latest sink. Legalizing spreads a chain's buffers over the free sites around it, so after each legalization every chain is joined again from its driver through the nearest buffer not yet taken; kept in the order of insertion, the chains ran back and forth across the spine, and the route lengthened their wires enough to clock the hit merge 300 ps late at FF. The top's registers, ``clk_axi``'s registers, the SRAM clock pins and the slices' internal registers then arrive within about 30 ps of one another at SS.
+The top's tree is built in parts. A root buffer at the ``clk`` port feeds three branches. A trunk of BUFx24 buffers runs down the spine to a hub north of the upper-node SRAMs, and two branches of equal length run from it down the strips beside the SRAMs, with a buffer beside each slice's clock pin. The top's clock gates and its free registers each get a tree from the builder below a root buffer of their own, and so does every gate's output, none balanced against another. The clock divider's gate hangs on the root, so ``clk_axi`` starts with almost no source latency and its share of the latency lies behind the gate. A session with both corners loaded takes a generated clock's source latency from the wrong corner, and a late-fed divider showed hold misses of about 400 ps there that a one-corner analysis does not have. The flow then reads every sink's arrival, the slices' counted with the insertion delay of their slow Liberty view, and delays each early branch at its highest point with a chain of buffers, toward the latest sink. Legalizing spreads a chain's buffers over the free sites around it, so after each legalization every chain is joined again from its driver through the nearest buffer not yet taken; kept in the order of insertion, the chains ran back and forth across the spine, and the route lengthened their wires enough to clock the hit merge 300 ps late at FF. On T17 with R13 the top's registers arrive between 878.3 and 972.5 ps at SS, and every sink on ``clk`` between 875.3 and 1,069.6 ps. The integration notes (Clocks) give the table.
 
 Resets
 ------
@@ -577,7 +577,7 @@ Scan and clock gating
 
 Every flop is an SDFH scan flop, except the two flops of each reset synchronizer at the top. A slice receives its reset already synchronized, so every flop in it is a scan flop. The flow swaps each plain flop for its scan twin after synthesis. It finds the synchronizer flops by their connections, not by name, because synthesis renames the second stage: a first stage samples an asynchronous reset port, and a second stage samples a first.
 
-Each level stitches 8 chains by placement. The flops are cut by equal counts into 8 strips across the edge that holds the scan pins, east in the slice and north at the top. Each chain runs from its ``scan_in`` pin out along one half of its strip and back along the other, so it starts and ends beside the pins. A slice's chains hold 1,884 or 1,885 flops, 15,076 in all. The top's own chains take its first 8 scan ports, and the other 32 pass straight to the slices, in the order given in the interface specification (Ports). Chains of one slice stay inside it, so the four placements keep one netlist.
+Each level stitches 8 chains by placement. The flops are cut by equal counts into 8 strips across the edge that holds the scan pins, east in the slice and north at the top. Each chain runs from its ``scan_in`` pin out along one half of its strip and back along the other, so it starts and ends beside the pins. A slice's chains hold 1,909 flops each, 15,272 in all (R13), and the top's own chains 1,019 or 1,020 (T17). The top's own chains take its first 8 scan ports, and the other 32 pass straight to the slices, in the order given in the interface specification (Ports). Chains of one slice stay inside it, so the four placements keep one netlist.
 
 SDFH has only the inverted output QN, so each stage of a chain inverts. ``make check-scan`` shifts patterns through every chain of a level's stitched netlist and checks what comes out.
 
