@@ -48,9 +48,24 @@ proc read_views {{corners {slow}}} {
       read_liberty {*}$corner_args $file
     }
     foreach name $::hardened_blocks {
-      read_liberty {*}$corner_args [view_dir $name]/${name}_$corner.lib
+      read_liberty {*}$corner_args [block_liberty $name $corner]
     }
   }
+}
+
+# Take a hardened block's budget model where the stage names a folder of them
+# A stage that repairs timing may time a block by its port budgets rather
+# than its real delays. The models cover the slow and fast corners only.
+proc block_liberty {name corner} {
+  if {[info exists ::env(BLOCK_BUDGETS)] && $corner in {slow fast}} {
+    set file $::env(BLOCK_BUDGETS)/${name}_$corner.lib
+    if {![file exists $file]} {
+      utl::error FLW 104 "no budget model $file"
+    }
+    puts "flow: $name at $corner timed by its budget model $file"
+    return $file
+  }
+  return [view_dir $name]/${name}_$corner.lib
 }
 
 # Open the output of an earlier stage, with its constraints and wire model

@@ -6,6 +6,8 @@ SLICE_LEF := $(SLICE_VIEWS)/vtu_slice.lef
 SLICE_LIBS := $(foreach corner,slow fast typical,$(SLICE_VIEWS)/vtu_slice_$(corner).lib)
 SLICE_LATENCY := $(foreach corner,slow fast,$(SLICE_VIEWS)/vtu_slice_$(corner).latency)
 SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_LATENCY)
+SLICE_BUDGETS := $(BUILD)/vtu/slice_budget
+SLICE_BUDGET_LIBS := $(foreach corner,slow fast,$(SLICE_BUDGETS)/vtu_slice_$(corner).lib)
 TOP_FLOW := $(FLOW_LIB) flow/vtu/setup.tcl constraints/vtu/func.sdc $(SLICE_LEF)
 
 .PHONY: vtu-synth vtu-floorplan vtu-pdn vtu-place vtu-clock vtu-route vtu-eco vtu-eco-route vtu-eco2 vtu-eco2-route vtu-eco3 vtu-eco3-route vtu-eco-vt vtu-final vtu-gds slice-views
@@ -47,6 +49,19 @@ $(SLICE_VIEWS)/vtu_slice.lef $(SLICE_VIEWS)/vtu_slice_slow.latency: $(SLICE_VIEW
 $(SLICE_VIEWS)/vtu_slice_fast.latency: $(SLICE_VIEWS)/vtu_slice_fast.lib
 	test -s $@
 
+# Model the slice by its port budgets for the top's repair
+# The slice's own view gives its real delays, which leave the top's side of a
+# boundary path free to take more than its share, so every stage that repairs
+# timing, from the clock tree to eco_vt, reads a copy held to the budgets of
+# the slice's constraints. The final stage and sign-off read the real view.
+$(SLICE_BUDGETS)/vtu_slice_%.lib: $(SLICE_VIEWS)/vtu_slice_%.lib $(SLICE_VIEWS)/vtu_slice_%.latency constraints/vtu_slice/func.sdc flow/vtu/budget_model.tcl
+	@mkdir -p $(@D)
+	tclsh flow/vtu/budget_model.tcl $< $(word 2,$^) constraints/vtu_slice/func.sdc $* $@ | $(SHOW_BUDGET)
+
+SHOW_BUDGET := grep --line-buffered '^budget_model'
+TOP_REPAIR_STAGES := clock global_route route eco eco_route eco2 eco2_route eco3 eco3_route eco_vt
+$(foreach stage,$(TOP_REPAIR_STAGES),$(BUILD)/vtu/$(stage).odb): private export BLOCK_BUDGETS = $(abspath $(SLICE_BUDGETS))
+
 # Synthesize the top with the slice as a black box
 # The elaborator hands the black box the slice's local parameters as overrides,
 # which no netlist reader accepts, so they are stripped from its instances.
@@ -71,35 +86,35 @@ $(BUILD)/vtu/pdn.inputs: $(BUILD)/vtu/floorplan.odb FORCE
 $(BUILD)/vtu/place.inputs: $(BUILD)/vtu/pdn.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) flow/vtu/place.tcl)
 
-$(BUILD)/vtu/clock.inputs: $(BUILD)/vtu/place.odb $(SLICE_LIBS) $(SLICE_LATENCY) FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_LATENCY) flow/lib/clock.tcl flow/lib/clock_top.tcl flow/vtu/clock.tcl)
+$(BUILD)/vtu/clock.inputs: $(BUILD)/vtu/place.odb $(SLICE_LIBS) $(SLICE_LATENCY) $(SLICE_BUDGET_LIBS) FORCE
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_LATENCY) $(SLICE_BUDGET_LIBS) flow/lib/clock.tcl flow/lib/clock_top.tcl flow/vtu/clock.tcl)
 
 $(BUILD)/vtu/global_route.inputs: $(BUILD)/vtu/clock.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/global_route.tcl flow/lib/eco.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/global_route.tcl flow/lib/eco.tcl)
 
 $(BUILD)/vtu/route.inputs: $(BUILD)/vtu/global_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/route.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/route.tcl)
 
 $(BUILD)/vtu/eco.inputs: $(BUILD)/vtu/route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/vtu/eco.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco.tcl flow/vtu/eco.tcl)
 
 $(BUILD)/vtu/eco_route.inputs: $(BUILD)/vtu/eco.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_route.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco.tcl flow/lib/eco_route.tcl)
 
 $(BUILD)/vtu/eco2.inputs: $(BUILD)/vtu/eco_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/vtu/eco2.tcl flow/lib/extract.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/vtu/eco2.tcl flow/lib/extract.tcl)
 
 $(BUILD)/vtu/eco2_route.inputs: $(BUILD)/vtu/eco2.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl)
 
 $(BUILD)/vtu/eco3.inputs: $(BUILD)/vtu/eco2_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/vtu/eco3.tcl flow/lib/extract.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/vtu/eco3.tcl flow/lib/extract.tcl)
 
 $(BUILD)/vtu/eco3_route.inputs: $(BUILD)/vtu/eco3.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/vtu/eco3_route.tcl flow/vtu/eco3_detail.tcl flow/vtu/eco3_stop_pins.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/vtu/eco3_route.tcl flow/vtu/eco3_detail.tcl flow/vtu/eco3_stop_pins.tcl)
 
 $(BUILD)/vtu/eco_vt.inputs: $(BUILD)/vtu/eco3_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/vtu/eco_vt.tcl flow/lib/eco_measured.tcl flow/lib/extract.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/vtu/eco_vt.tcl flow/lib/eco_measured.tcl flow/lib/extract.tcl)
 
 $(BUILD)/vtu/final.inputs: $(BUILD)/vtu/eco_vt.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/final.tcl)
