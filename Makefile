@@ -210,9 +210,34 @@ clean-flow:
 FORCE:
 
 # Project checks
-.PHONY: bench model ci signoff
+.PHONY: bench bench-throughput model ci signoff
 bench:
 	scripts/run_bench.sh
+
+# Throughput runs at one and at three engines per slice, each engine count in a build folder of its own
+BENCH_BUILD ?= $(BUILD)/bench
+THROUGHPUT_ENGINES := 1 3
+THROUGHPUT_RUNS := workload_block workload_diagonal
+bench-throughput:
+	@failed=0; \
+	for engines in $(THROUGHPUT_ENGINES); do \
+	  echo "bench-throughput: ENGINES = $$engines"; \
+	  rm -f $(BENCH_BUILD)_engines_$$engines/logs/test=*.log; \
+	  BENCH_ENGINES=$$engines BENCH_BUILD=$(BENCH_BUILD)_engines_$$engines scripts/run_bench.sh $(THROUGHPUT_RUNS) || failed=1; \
+	done; \
+	for engines in $(THROUGHPUT_ENGINES); do \
+	  for run in $(THROUGHPUT_RUNS); do \
+	    figure=""; \
+	    verdict="not run"; \
+	    for log in $(BENCH_BUILD)_engines_$$engines/logs/test=$$run,*.log; do \
+	      [ -f "$$log" ] || continue; \
+	      figure=$$(sed -n 's/^FIGURE steps_per_engine_cycle //p' "$$log"); \
+	      verdict=$$(grep -v '^- ' "$$log" | tail -n 1 || true); \
+	    done; \
+	    echo "bench-throughput: ENGINES = $$engines, $$run: steps_per_engine_cycle $${figure:-none}, $$verdict"; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
 
 model:
 	$(MAKE) -C models model

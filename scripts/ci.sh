@@ -47,6 +47,12 @@ echo "ci: function checks of vtu"
 signoff_check top-function signoff/vtu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-top-function -j 6
 record top-function $?
 
+# Measure throughput at one and at three engines per slice
+echo "ci: throughput runs"
+make bench-throughput > build/ci/bench-throughput.log 2>&1
+record bench-throughput $?
+grep -E '^bench-throughput: ENGINES = [0-9], ' build/ci/bench-throughput.log | sed 's/^/ci: /'
+
 # Build the slice through global placement and hold it to its targets
 echo "ci: slice flow through global placement"
 make THREADS=8 ci-flow > build/ci/slice-flow.log 2>&1

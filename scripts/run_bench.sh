@@ -7,6 +7,7 @@ build=${BENCH_BUILD:-$root/build/bench}
 period_ns=1.176
 cell_models=${FLOW_HOME:?FLOW_HOME must point at the ORFS flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# runs of the sign-off bench, which run when no run is named
 runs=(
   "+test=workload"
   "+test=traversal +seed=1"
@@ -20,29 +21,54 @@ runs=(
   "+test=latency +seed=9"
 )
 
+# throughput runs, which run only when named
+throughput_runs=(
+  "+test=workload_block +seed=10"
+  "+test=workload_diagonal +seed=11"
+)
+
 # pick the runs
 selected=()
-if [ $# -gt 0 ]; then
-  if [ "$1" = model ]; then
-    selected=("+test=model")
-  else
-    for run in "${runs[@]}"; do
-      case "$run" in
-        "+test=$1"|"+test=$1 "*) selected+=("$run") ;;
-      esac
-    done
-    if [ ${#selected[@]} -eq 0 ]; then
-      echo "run_bench: no run named $1; give a test name, model for the reference model alone, or nothing for every run" >&2
-      exit 2
-    fi
+for name in "$@"; do
+  if [ "$name" = model ]; then
+    selected+=("+test=model")
+    continue
   fi
-else
-  selected=("${runs[@]}")
+  found=0
+  for run in "${runs[@]}" "${throughput_runs[@]}"; do
+    case "$run" in
+      "+test=$name"|"+test=$name "*) selected+=("$run"); found=1 ;;
+    esac
+  done
+  if [ $found -eq 0 ]; then
+    echo "run_bench: no run named $name; give test names, model for the reference model alone, or nothing for every sign-off run" >&2
+    exit 2
+  fi
+done
+[ $# -gt 0 ] || selected=("${runs[@]}")
+
+# Use the package as it is, or a copy with BENCH_ENGINES engines in a build folder of its own
+cd "$root"
+package=rtl/vtu_pkg.sv
+if [ -n "${BENCH_ENGINES:-}" ]; then
+  case "$BENCH_ENGINES" in
+    1|2|3) ;;
+    *) echo "run_bench: BENCH_ENGINES must be 1, 2 or 3, not $BENCH_ENGINES" >&2; exit 2 ;;
+  esac
+  build=${BENCH_BUILD:-$root/build/bench_engines_$BENCH_ENGINES}
+  mkdir -p "$build/rtl"
+  package=$build/rtl/vtu_pkg.sv
+  sed "s/localparam int ENGINES = [0-9]*;/localparam int ENGINES = $BENCH_ENGINES;/" rtl/vtu_pkg.sv > "$package"
+  if [ "$(grep -c 'localparam int ENGINES = ' "$package")" -ne 1 ] || ! grep -q "localparam int ENGINES = $BENCH_ENGINES;" "$package"; then
+    echo "run_bench: cannot set ENGINES = $BENCH_ENGINES in $package"
+    echo "0 passed, ${#selected[@]} failed"
+    exit 1
+  fi
+  echo "run_bench: ENGINES = $BENCH_ENGINES from $package"
 fi
 
 # collect the sources
-cd "$root"
-sources=(rtl/vtu_pkg.sv)
+sources=("$package")
 for file in rtl/*.sv; do
   [ "$file" = rtl/vtu_pkg.sv ] || sources+=("$file")
 done

@@ -238,6 +238,8 @@ module vtu_tb;
   int tally_skips_64 = 0;
   int tally_skips_1024 = 0;
   int tally_top_value = 0;
+  longint tally_steps = 0;
+  longint tally_visits = 0;
 
   // ray port
   logic [207:0] ray_queue [$];
@@ -491,6 +493,8 @@ module vtu_tb;
       tally_skips_1024++;
     if (result.hit && result.record[95:76] == 20'hFFFFE)
       tally_top_value++;
+    tally_steps += longint'(result.steps);
+    tally_visits += longint'(result.leaf_visits);
   endfunction
 
   function automatic void accept_ray(logic [207:0] ray);
@@ -1420,8 +1424,8 @@ module vtu_tb;
       program_entry(i, scene_valid[i], scene_key[i], scene_node[i]);
   endtask
 
-  // Workload scene: one lower node with a 4 x 4 x 4 block of leaves, so every slice's caches hold it
-  function automatic void build_workload_scene();
+  // Block scene: one lower node with a 4 x 4 x 4 block of leaves at its low corner, so every slice's caches hold it
+  function automatic void build_block_scene(logic [11:0] lower_cell, logic [35:0] corner, int density);
     logic [4095:0] cells;
     logic [511:0] leaf_cells;
     logic [35:0] lower;
@@ -1434,13 +1438,33 @@ module vtu_tb;
     upper_main = allocate(64);
     lower = allocate(8);
     cells = '0;
-    cells[12'h111] = 1'b1;
+    cells[lower_cell] = 1'b1;
     write_node(upper_main, 64, cells, lower);
     leaf_cells = '0;
     for (int l = 0; l < 512; l++)
       if (l % 8 < 4 && (l / 8) % 8 < 4 && l / 64 < 4)
         leaf_cells[l] = 1'b1;
-    build_lower(lower, leaf_cells, {12'd64, 12'd64, 12'd64}, 6, allocate(5 * 64));
+    build_lower(lower, leaf_cells, corner, density, allocate(5 * 64));
+  endfunction
+
+  // active voxels in parts per ten thousand, for leaves sparser than random_mask gives
+  function automatic logic [511:0] sparse_mask(int per_ten_thousand);
+    logic [511:0] mask;
+    mask = '0;
+    for (int m = 0; m < 512; m++)
+      mask[m] = pick(0, 9999) < per_ten_thousand;
+    return mask;
+  endfunction
+
+  // new sparse masks for every leaf of the scene, with consecutive value ranges
+  function automatic void thin_leaves(int per_ten_thousand);
+    logic [511:0] mask;
+    next_value = '0;
+    foreach (leaf_nodes[i]) begin
+      mask = sparse_mask(per_ten_thousand);
+      write_leaf(leaf_nodes[i], next_value, mask);
+      next_value = next_value + 20'($countones(mask));
+    end
   endfunction
 
   // Face and alias scene, built after the traversal scene while the tile is idle
@@ -3140,6 +3164,192 @@ module vtu_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // Throughput over a cached leaf block
+  // The block's 64 leaves take 64 different leaf slots and its lower node one
+  // lower slot, so once a slice has met every leaf no fill evicts another. A
+  // warm-up fills the slices' caches, the window opens with the ray port backed
+  // up and closes while rays still wait there, and misses inside it count.
+  localparam logic [5:0] BLOCK_KEY = 6'd21;
+  localparam logic [11:0] BLOCK_CELL = 12'h444;
+  localparam int BLOCK_LOW = 1280;
+  localparam int BLOCK_SIDE = 32;
+  localparam int BLOCK_DENSITY = 20;
+  localparam int DIAGONAL_DENSITY = 5;
+  localparam int WARM_RAYS = 200;
+  localparam int FILL_RAYS = 400;
+  localparam int BLOCK_STREAM_RAYS = 1600;
+  localparam int DIAGONAL_STREAM_RAYS = 900;
+  localparam int WINDOW_DELAY = 2000;
+  localparam int FEED_LOW = 150;
+  localparam int FEED_HIGH = 200;
+  localparam int WINDOW_END_WAITING = 50;
+  localparam real EXIT_SHARE = 0.97;
+  localparam int FILL_ONCE_FETCHES = 64 + 4 * (8 + 5 * 64);
+  bit feeding = 1'b0;
+
+  // ray from o along d, ended by its t maximum at EXIT_SHARE of its way to the block's boundary
+  function automatic logic [207:0] block_ray(real o [3], real d [3]);
+    real low;
+    real high;
+    real exit_time;
+    real face_time;
+    low = real'(BLOCK_LOW);
+    high = real'(BLOCK_LOW + BLOCK_SIDE);
+    exit_time = 1.0e9;
+    for (int a = 0; a < 3; a++) begin
+      if (d[a] != 0.0) begin
+        face_time = (((d[a] > 0.0) ? high : low) - o[a]) / d[a];
+        if (face_time < exit_time)
+          exit_time = face_time;
+      end
+    end
+    return make_ray(fixed_origin(o[0]), fixed_origin(o[1]), fixed_origin(o[2]), fixed_inverse(d[0]), fixed_inverse(d[1]),
+                    fixed_inverse(d[2]), 0, fixed_time(EXIT_SHARE * exit_time));
+  endfunction
+
+  // ray from 0.25 voxel inside one face of the block, 0.8 to 1.0 along that face's axis and at most 0.1 along each other
+  function automatic logic [207:0] cross_ray();
+    real o [3];
+    real d [3];
+    int axis;
+    axis = pick(0, 2);
+    for (int a = 0; a < 3; a++) begin
+      o[a] = real'(BLOCK_LOW) + 0.25 + (real'(BLOCK_SIDE) - 0.5) * uniform();
+      d[a] = 0.2 * uniform() - 0.1;
+    end
+    d[axis] = 0.8 + 0.2 * uniform();
+    o[axis] = real'(BLOCK_LOW) + 0.25;
+    if (pick(0, 1) == 0) begin
+      d[axis] = -d[axis];
+      o[axis] = real'(BLOCK_LOW + BLOCK_SIDE) - 0.25;
+    end
+    return block_ray(o, d);
+  endfunction
+
+  // ray from within 2 voxels of a corner of the block toward the opposite corner, 0.8 to 1.0 along each axis
+  function automatic logic [207:0] diagonal_ray();
+    real o [3];
+    real d [3];
+    for (int a = 0; a < 3; a++) begin
+      d[a] = 0.8 + 0.2 * uniform();
+      o[a] = real'(BLOCK_LOW) + 0.1 + 1.9 * uniform();
+      if (pick(0, 1) == 0) begin
+        d[a] = -d[a];
+        o[a] = real'(2 * BLOCK_LOW + BLOCK_SIDE) - o[a];
+      end
+    end
+    return block_ray(o, d);
+  endfunction
+
+  function automatic logic [207:0] stream_ray(bit diagonal);
+    return diagonal ? diagonal_ray() : cross_ray();
+  endfunction
+
+  function automatic int rays_waiting();
+    return ray_queue.size() + int'(ray_valid && !ray_taken);
+  endfunction
+
+  // Keep FEED_LOW to FEED_HIGH rays waiting at the ray port until `count` more are queued
+  task automatic feed_rays(input int count, input bit diagonal);
+    while (count > 0) begin
+      @(posedge clk);
+      if (ray_queue.size() < FEED_LOW) begin
+        while (ray_queue.size() < FEED_HIGH && count > 0) begin
+          ray_queue.push_back(stream_ray(diagonal));
+          count--;
+        end
+      end
+    end
+    feeding = 1'b0;
+  endtask
+
+  task automatic run_block_workload(input bit diagonal);
+    string name;
+    int stream;
+    int waiting_start;
+    int waiting_end;
+    logic [47:0] cycles_start;
+    logic [47:0] steps_start;
+    logic [47:0] fetches_start;
+    logic [47:0] cycles_end;
+    logic [47:0] steps_end;
+    logic [47:0] fetches_end;
+    real figure;
+    name = diagonal ? "workload_diagonal" : "workload_block";
+    stream = diagonal ? DIAGONAL_STREAM_RAYS : BLOCK_STREAM_RAYS;
+    program_entry(0, 1'b1, BLOCK_KEY, upper_main);
+    fetch_latency_min = 4;
+    fetch_latency_max = 30;
+    stay_judged = 1'b1;
+
+    // Warm every slice's caches
+    for (int i = 0; i < WARM_RAYS; i++)
+      ray_queue.push_back(stream_ray(diagonal));
+    note($sformatf("%s: %0d rays to warm the caches", name, WARM_RAYS));
+    wait_idle($sformatf("%s warm-up", name));
+    note($sformatf("%s: idle after the warm-up, L1 took %0d fetches", name, fetches_since_reset));
+
+    // Back up the ray port and keep it backed up
+    for (int i = 0; i < FILL_RAYS; i++)
+      ray_queue.push_back(stream_ray(diagonal));
+    feeding = 1'b1;
+    fork
+      feed_rays(stream, diagonal);
+    join_none
+    note($sformatf("%s: %0d rays queued, then %0d more with %0d to %0d waiting", name, FILL_RAYS, stream, FEED_LOW, FEED_HIGH));
+
+    // Open the window once every slice has rays to spare
+    wait_cycles(WINDOW_DELAY);
+    waiting_start = rays_waiting();
+    snapshot();
+    note($sformatf("%s: first snapshot with %0d rays waiting at the ray port", name, waiting_start));
+    if (waiting_start == 0)
+      fail($sformatf("%s: no ray waits at the ray port when the window opens", name));
+    read_counter(REG_CYCLES, cycles_start);
+    read_counter(REG_STEPS, steps_start);
+    read_counter(REG_FETCHES, fetches_start);
+
+    // Close it when the stream is queued and the port is nearly drained
+    while (feeding || rays_waiting() >= WINDOW_END_WAITING)
+      @(posedge clk);
+    waiting_end = rays_waiting();
+    snapshot();
+    note($sformatf("%s: second snapshot with %0d rays waiting at the ray port", name, waiting_end));
+    if (waiting_end == 0)
+      fail($sformatf("%s: the ray port ran dry inside the window", name));
+    read_counter(REG_CYCLES, cycles_end);
+    read_counter(REG_STEPS, steps_end);
+    read_counter(REG_FETCHES, fetches_end);
+    if (cycles_end <= cycles_start)
+      fail($sformatf("%s: CYCLES did not advance between the snapshots", name));
+    figure = real'(steps_end - steps_start) / (real'(cycles_end - cycles_start) * 4.0 * real'(engines));
+    note($sformatf("%s: %0d steps and %0d fetches in %0d cycles with %0d engines per slice", name, steps_end - steps_start,
+                   fetches_end - fetches_start, cycles_end - cycles_start, engines));
+    $display("FIGURE steps_per_engine_cycle %0.4f", figure);
+    if (figure < 1.0)
+      fail($sformatf("%s: %0.4f voxel tests per engine per cycle, below 1.0", name, figure));
+
+    // Take every record, then judge the counters and the stream
+    drain(name);
+    wait_idle(name);
+    note($sformatf("%s: longest stay in the tile %0d cycles (tag %0d), bound %0d", name, longest_stay, longest_stay_tag,
+                   STAY_BOUND));
+    check_counters(name);
+    note($sformatf("%s: L1 took %0d fetches; filling every slice once takes %0d", name, fetches_since_reset, FILL_ONCE_FETCHES));
+    if (fetches_since_reset > FILL_ONCE_FETCHES)
+      fail($sformatf("%s: %0d fetches, but no node of the block can be evicted, so filling every slice once takes %0d", name,
+                     fetches_since_reset, FILL_ONCE_FETCHES));
+    note($sformatf("%s: %0d rays, %0d hits", name, rays_accepted, tally_hits));
+    $display("FIGURE tests_per_ray %0.2f", real'(tally_steps) / real'(rays_accepted));
+    $display("FIGURE leaf_visits_per_ray %0.2f", real'(tally_visits) / real'(rays_accepted));
+    $display("FIGURE rays_waiting_first_snapshot %0d", waiting_start);
+    $display("FIGURE rays_waiting_second_snapshot %0d", waiting_end);
+    if (tally_skips_8 + tally_skips_64 + tally_skips_1024 > 0)
+      fail($sformatf("%s: %0d rays skipped an empty cell inside the block", name, tally_skips_8 + tally_skips_64 + tally_skips_1024));
+    if (rays_accepted != WARM_RAYS + FILL_RAYS + stream)
+      fail($sformatf("%s: %0d rays accepted, %0d sent", name, rays_accepted, WARM_RAYS + FILL_RAYS + stream));
+  endtask
+
   task automatic run_backpressure();
     int total;
     bit done;
@@ -3903,7 +4113,10 @@ module vtu_tb;
   function automatic void build_scene();
     logic [4095:0] cells;
     if (test_name == "workload") begin
-      build_workload_scene();
+      build_block_scene(12'h111, {12'd64, 12'd64, 12'd64}, 6);
+    end else if (test_name == "workload_block" || test_name == "workload_diagonal") begin
+      build_block_scene(BLOCK_CELL, {3{12'(BLOCK_LOW)}}, 0);
+      thin_leaves((test_name == "workload_block") ? BLOCK_DENSITY : DIAGONAL_DENSITY);
     end else if (test_name == "latency") begin
       build_latency_scene();
     end else begin
@@ -3940,6 +4153,8 @@ module vtu_tb;
     end else begin
       case (test_name)
         "workload": cycle_limit = 80000;
+        "workload_block": cycle_limit = 100000;
+        "workload_diagonal": cycle_limit = 150000;
         "traversal": cycle_limit = 150000;
         default: cycle_limit = 60000;
       endcase
@@ -3953,6 +4168,8 @@ module vtu_tb;
 
       case (test_name)
         "workload": run_workload();
+        "workload_block": run_block_workload(1'b0);
+        "workload_diagonal": run_block_workload(1'b1);
         "traversal": run_traversal();
         "backpressure": run_backpressure();
         "reset_core": run_reset_core();
