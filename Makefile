@@ -214,17 +214,23 @@ FORCE:
 bench:
 	scripts/run_bench.sh
 
-# Throughput runs at one and at three engines per slice, each engine count in a build folder of its own
+# Throughput runs at one and at three engines per slice, each engine count built and run in a folder of its own, side by side
 BENCH_BUILD ?= $(BUILD)/bench
 THROUGHPUT_ENGINES := 1 3
 THROUGHPUT_RUNS := workload_block workload_diagonal
 bench-throughput:
 	@failed=0; \
+	pids=(); \
 	for engines in $(THROUGHPUT_ENGINES); do \
 	  echo "bench-throughput: ENGINES = $$engines"; \
 	  rm -f $(BENCH_BUILD)_engines_$$engines/logs/test=*.log; \
-	  BENCH_ENGINES=$$engines BENCH_BUILD=$(BENCH_BUILD)_engines_$$engines scripts/run_bench.sh $(THROUGHPUT_RUNS) || failed=1; \
+	  mkdir -p $(BENCH_BUILD)_engines_$$engines; \
+	  BENCH_ENGINES=$$engines BENCH_BUILD=$(BENCH_BUILD)_engines_$$engines scripts/run_bench.sh $(THROUGHPUT_RUNS) \
+	    > $(BENCH_BUILD)_engines_$$engines/throughput.log 2>&1 & \
+	  pids+=($$!); \
 	done; \
+	for pid in $${pids[@]}; do wait $$pid || failed=1; done; \
+	for engines in $(THROUGHPUT_ENGINES); do sed "s/^/bench-throughput: ENGINES = $$engines: /" $(BENCH_BUILD)_engines_$$engines/throughput.log; done; \
 	for engines in $(THROUGHPUT_ENGINES); do \
 	  for run in $(THROUGHPUT_RUNS); do \
 	    figure=""; \

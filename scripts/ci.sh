@@ -47,16 +47,18 @@ echo "ci: function checks of vtu"
 signoff_check top-function signoff/vtu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-top-function -j 6
 record top-function $?
 
-# Measure throughput at one and at three engines per slice
-echo "ci: throughput runs"
-make bench-throughput > build/ci/bench-throughput.log 2>&1
-record bench-throughput $?
-grep -E '^bench-throughput: ENGINES = [0-9], ' build/ci/bench-throughput.log | sed 's/^/ci: /'
+# Measure throughput at one and at three engines per slice, beside the slice flow
+echo "ci: throughput runs, beside the slice flow"
+make bench-throughput > build/ci/bench-throughput.log 2>&1 &
+throughput=$!
 
 # Build the slice through global placement and hold it to its targets
 echo "ci: slice flow through global placement"
 make THREADS=8 ci-flow > build/ci/slice-flow.log 2>&1
 record slice-flow $?
+wait $throughput
+record bench-throughput $?
+grep -E '^bench-throughput: ENGINES = [0-9], ' build/ci/bench-throughput.log | sed 's/^/ci: /'
 grep -E '^(flow|check_floorplan|test|scan|synth):' build/ci/slice-flow.log | tail -25 | sed 's/^/ci: slice-flow: /'
 
 # Judge each level's constraints early, beside the top's synthesis
