@@ -50,6 +50,8 @@ module vtu_slice
   localparam int SOURCES = LANES + 2;
   localparam int SOURCE_BITS = $clog2(SOURCES);
   localparam int SKIP_ENTRIES = 4;
+  localparam int SETUP_UNITS = ENGINES;
+  localparam int SETUP_BITS = SETUP_UNITS > 1 ? $clog2(SETUP_UNITS) : 1;
 
   logic                              reset_n;
   logic                              test_enable;
@@ -126,6 +128,15 @@ module vtu_slice
   ray_const_t                        setup_out_const;
   dda_state_t                        setup_out_state;
   logic                              setup_out_miss;
+  logic [SETUP_BITS-1:0]             setup_take;
+  logic [SETUP_BITS-1:0]             setup_turn;
+  logic [SETUP_UNITS-1:0]            unit_in_ready;
+  logic [SETUP_UNITS-1:0]            unit_out_valid;
+  logic [SETUP_UNITS-1:0]            unit_out_ready;
+  logic [SETUP_UNITS-1:0][RAY_ID_BITS-1:0] unit_out_ray;
+  ray_const_t [SETUP_UNITS-1:0]      unit_out_const;
+  dda_state_t [SETUP_UNITS-1:0]      unit_out_state;
+  logic [SETUP_UNITS-1:0]            unit_out_miss;
 
   // cell exit with its side table
   logic                              skip_hold_valid;
@@ -438,22 +449,74 @@ module vtu_slice
                     : read_skip ? skip_ready
                     : setup_in_ready;
 
-  // Set up new rays
-  vtu_ray_setup u_ray_setup (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .test_enable (test_enable),
-    .in_valid    (read_valid && read_setup),
-    .in_ready    (setup_in_ready),
-    .in_ray      (read_ray),
-    .in_data     (read_raw),
-    .out_valid   (setup_out_valid),
-    .out_ready   (setup_out_ready),
-    .out_ray     (setup_out_ray),
-    .out_const   (setup_out_const),
-    .out_state   (setup_out_state),
-    .out_miss    (setup_out_miss)
-  );
+  // Set up new rays, with one unit for each engine
+  // A new ray goes to the lowest free unit. The units offer their results in
+  // turn to the ray store and the hit path, one unit at a time.
+  always_comb begin
+    setup_take = '0;
+    for (int u = SETUP_UNITS - 1; u >= 0; u--) begin
+      if (unit_in_ready[u]) begin
+        setup_take = SETUP_BITS'(u);
+      end
+    end
+  end
+
+  assign setup_in_ready = |unit_in_ready;
+
+  for (genvar u = 0; u < SETUP_UNITS; u++) begin : g_setup
+    vtu_ray_setup u_ray_setup (
+      .clk         (clk),
+      .rst_n       (reset_n),
+      .test_enable (test_enable),
+      .in_valid    (read_valid && read_setup && setup_take == SETUP_BITS'(u)),
+      .in_ready    (unit_in_ready[u]),
+      .in_ray      (read_ray),
+      .in_data     (read_raw),
+      .out_valid   (unit_out_valid[u]),
+      .out_ready   (unit_out_ready[u]),
+      .out_ray     (unit_out_ray[u]),
+      .out_const   (unit_out_const[u]),
+      .out_state   (unit_out_state[u]),
+      .out_miss    (unit_out_miss[u])
+    );
+
+    assign unit_out_ready[u] = setup_out_ready && setup_turn == SETUP_BITS'(u);
+  end
+
+  assign setup_out_valid = unit_out_valid[setup_turn];
+  assign setup_out_ray   = unit_out_ray[setup_turn];
+  assign setup_out_const = unit_out_const[setup_turn];
+  assign setup_out_state = unit_out_state[setup_turn];
+  assign setup_out_miss  = unit_out_miss[setup_turn];
+
+  // Turn to the next unit with a result once the offered one is taken or absent
+  if (SETUP_UNITS > 1) begin : g_setup_turn
+    logic [SETUP_BITS-1:0] setup_next;
+
+    always_comb begin
+      setup_next = setup_turn;
+      for (int u = SETUP_UNITS - 1; u >= 0; u--) begin
+        if (unit_out_valid[u]) begin
+          setup_next = SETUP_BITS'(u);
+        end
+      end
+      for (int u = SETUP_UNITS - 1; u >= 0; u--) begin
+        if (unit_out_valid[u] && SETUP_BITS'(u) > setup_turn) begin
+          setup_next = SETUP_BITS'(u);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        setup_turn <= '0;
+      end else if (!setup_out_valid || setup_out_ready) begin
+        setup_turn <= setup_next;
+      end
+    end
+  end else begin : g_setup_single
+    assign setup_turn = '0;
+  end
 
   assign setup_request   = setup_out_valid && !setup_out_miss;
   assign setup_out_ready = setup_out_miss ? source_grant[LANES] : setup_grant;
