@@ -98,9 +98,11 @@ module vtu_dda_engine
   // Step the active lane, or the standby lane in a cycle without a test
   // When the active ray leaves, ends or has no step to make, the standby ray
   // commits its prepared step in the same cycle, so the engine loses no cycle.
+  // A standby step that tests no voxel commits at once, so a visit of one
+  // voxel costs the engine no cycle.
   assign active_tests = ready[active] && step_test[active];
-  assign commit[0]    = ready[0] && (!active || !active_tests);
-  assign commit[1]    = ready[1] && (active || !active_tests);
+  assign commit[0]    = ready[0] && (!active || !active_tests || !step_test[0]);
+  assign commit[1]    = ready[1] && (active || !active_tests || !step_test[1]);
   assign test         = active_tests || (commit[!active] && step_test[!active]);
 
   // Keep the active lane while it walks, else turn to the other lane
