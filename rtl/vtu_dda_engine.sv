@@ -3,57 +3,66 @@
 module vtu_dda_engine
   import vtu_pkg::*;
 (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic                            test_enable,
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+  input  logic                                       test_enable,
 
-  input  logic [1:0]                      load,
-  input  logic [RAY_ID_BITS-1:0]          load_ray,
-  input  logic [TAG_BITS-1:0]             load_tag,
-  input  logic [FIX_BITS-1:0]             load_t_max,
-  input  logic [FIX_BITS-1:0]             load_t_end,
-  input  logic [2:0][FIX_BITS-3:0]        load_tdelta,
-  input  logic [2:0]                      load_negative,
-  input  dda_state_t                      load_state,
-  input  logic [NODE_ADDR_BITS-1:0]       load_lower,
-  input  logic [VALUE_BITS-1:0]           load_value_base,
+  input  logic [ENGINE_LANES-1:0]                    load,
+  input  logic [RAY_ID_BITS-1:0]                     load_ray,
+  input  logic [TAG_BITS-1:0]                        load_tag,
+  input  logic [FIX_BITS-1:0]                        load_t_max,
+  input  logic [FIX_BITS-1:0]                        load_t_end,
+  input  logic [2:0][FIX_BITS-3:0]                   load_tdelta,
+  input  logic [2:0]                                 load_negative,
+  input  dda_state_t                                 load_state,
+  input  logic [NODE_ADDR_BITS-1:0]                  load_lower,
+  input  logic [VALUE_BITS-1:0]                      load_value_base,
 
-  input  logic [1:0]                      mask_load,
-  input  logic [511:0]                    mask_data,
-  input  logic [63:0]                     plane_data,
-  input  logic                            first_active,
+  input  logic [ENGINE_LANES-1:0]                    mask_load,
+  input  logic [511:0]                               mask_data,
+  input  logic [63:0]                                plane_data,
+  input  logic                                       first_active,
 
-  input  logic [1:0]                      clear,
+  input  logic [ENGINE_LANES-1:0]                    clear,
 
-  output logic [1:0]                      empty,
-  output logic [1:0]                      finished,
-  output logic [1:0]                      finished_miss,
-  output logic [1:0]                      leaving,
-  output logic [1:0]                      leaving_lost,
-  output logic                            test,
+  output logic [ENGINE_LANES-1:0]                    empty,
+  output logic [ENGINE_LANES-1:0]                    finished,
+  output logic [ENGINE_LANES-1:0]                    finished_miss,
+  output logic [ENGINE_LANES-1:0]                    leaving,
+  output logic [ENGINE_LANES-1:0]                    leaving_lost,
+  output logic                                       test,
 
-  output logic [1:0][RAY_ID_BITS-1:0]     ray,
-  output logic [1:0][TAG_BITS-1:0]        tag,
-  output logic [1:0][FIX_BITS-1:0]        t_max,
-  output logic [1:0][FIX_BITS-1:0]        t_end,
-  output logic [1:0][2:0][FIX_BITS-3:0]   tdelta,
-  output logic [1:0][2:0]                 negative,
-  output dda_state_t [1:0]                state,
-  output logic [1:0][NODE_ADDR_BITS-1:0]  lower,
-  output logic [1:0][VALUE_BITS-1:0]      value_base,
-  output logic [1:0][511:0]               mask
+  output logic [ENGINE_LANES-1:0][RAY_ID_BITS-1:0]    ray,
+  output logic [ENGINE_LANES-1:0][TAG_BITS-1:0]       tag,
+  output logic [ENGINE_LANES-1:0][FIX_BITS-1:0]       t_max,
+  output logic [ENGINE_LANES-1:0][FIX_BITS-1:0]       t_end,
+  output logic [ENGINE_LANES-1:0][2:0][FIX_BITS-3:0]  tdelta,
+  output logic [ENGINE_LANES-1:0][2:0]                negative,
+  output dda_state_t [ENGINE_LANES-1:0]               state,
+  output logic [ENGINE_LANES-1:0][NODE_ADDR_BITS-1:0] lower,
+  output logic [ENGINE_LANES-1:0][VALUE_BITS-1:0]     value_base,
+  output logic [ENGINE_LANES-1:0][511:0]              mask
 );
 
-  logic       active;
-  logic [1:0] ready;
-  logic [1:0] step_test;
-  logic [1:0] step_hit;
-  logic [1:0] commit;
-  logic       active_tests;
-  logic       active_stays;
+  localparam int LANE_BITS = $clog2(ENGINE_LANES);
 
-  // Instantiate the active and standby lanes
-  for (genvar l = 0; l < 2; l++) begin : g_lane
+  logic [ENGINE_LANES-1:0] ready;
+  logic [ENGINE_LANES-1:0] step_test;
+  logic [ENGINE_LANES-1:0] step_hit;
+  logic [ENGINE_LANES-1:0] commit;
+  logic [ENGINE_LANES-1:0] walking;
+  logic [ENGINE_LANES-1:0] waiting;
+  logic [ENGINE_LANES-1:0] active;
+  logic [ENGINE_LANES-1:0] standby;
+  logic [LANE_BITS-1:0]    active_index;
+  logic [LANE_BITS-1:0]    standby_index;
+  logic [LANE_BITS-1:0]    turn;
+  logic                    active_found;
+  logic                    active_tests;
+  logic                    standby_tests;
+
+  // Instantiate the lanes
+  for (genvar l = 0; l < ENGINE_LANES; l++) begin : g_lane
     vtu_dda_lane u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -95,24 +104,101 @@ module vtu_dda_engine
     );
   end
 
+  // Choose the active and standby lanes from registers
+  // The lane that walked last cycle stays active. Otherwise a lane that waited
+  // with a test to make goes first, then any ready lane, in turn after the last
+  // active lane so that no waiting ray is passed over. The standby lane is the
+  // next such lane after the active one.
+  always_comb begin
+    active_found = |ready;
+    active_index = turn;
+    for (int l = ENGINE_LANES - 1; l >= 0; l--) begin
+      if (ready[l]) begin
+        active_index = LANE_BITS'(l);
+      end
+    end
+    for (int l = ENGINE_LANES - 1; l >= 0; l--) begin
+      if (ready[l] && LANE_BITS'(l) > turn) begin
+        active_index = LANE_BITS'(l);
+      end
+    end
+    for (int l = ENGINE_LANES - 1; l >= 0; l--) begin
+      if (waiting[l]) begin
+        active_index = LANE_BITS'(l);
+      end
+    end
+    for (int l = ENGINE_LANES - 1; l >= 0; l--) begin
+      if (waiting[l] && LANE_BITS'(l) > turn) begin
+        active_index = LANE_BITS'(l);
+      end
+    end
+    for (int l = 0; l < ENGINE_LANES; l++) begin
+      if (walking[l]) begin
+        active_index = LANE_BITS'(l);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < ENGINE_LANES; l++) begin
+      active[l] = active_found && active_index == LANE_BITS'(l);
+    end
+  end
+
+  always_comb begin
+    standby_index = active_index;
+    for (int l = ENGINE_LANES - 1; l >= 0; l--) begin
+      if (ready[l] && !active[l]) begin
+        standby_index = LANE_BITS'(l);
+      end
+    end
+    for (int l = ENGINE_LANES - 1; l >= 0; l--) begin
+      if (ready[l] && LANE_BITS'(l) > active_index) begin
+        standby_index = LANE_BITS'(l);
+      end
+    end
+    for (int l = ENGINE_LANES - 1; l >= 0; l--) begin
+      if (waiting[l] && !active[l]) begin
+        standby_index = LANE_BITS'(l);
+      end
+    end
+    for (int l = ENGINE_LANES - 1; l >= 0; l--) begin
+      if (waiting[l] && LANE_BITS'(l) > active_index) begin
+        standby_index = LANE_BITS'(l);
+      end
+    end
+    for (int l = 0; l < ENGINE_LANES; l++) begin
+      standby[l] = standby_index == LANE_BITS'(l) && !active[l];
+    end
+  end
+
   // Step the active lane, or the standby lane in a cycle without a test
   // When the active ray leaves, ends or has no step to make, the standby ray
   // commits its prepared step in the same cycle, so the engine loses no cycle.
-  // A standby step that tests no voxel commits at once, so a visit of one
+  // Any other step that tests no voxel commits at once, so a visit of one
   // voxel costs the engine no cycle.
-  assign active_tests = ready[active] && step_test[active];
-  assign commit[0]    = ready[0] && (!active || !active_tests || !step_test[0]);
-  assign commit[1]    = ready[1] && (active || !active_tests || !step_test[1]);
-  assign test         = active_tests || (commit[!active] && step_test[!active]);
+  assign active_tests  = |(active & ready & step_test);
+  assign standby_tests = |(standby & ready & step_test) && !active_tests;
+  assign test          = active_tests || standby_tests;
 
-  // Keep the active lane while it walks, else turn to the other lane
-  assign active_stays = active_tests && !step_hit[active];
+  always_comb begin
+    for (int l = 0; l < ENGINE_LANES; l++) begin
+      commit[l] = ready[l] && (active[l] || !step_test[l] || standby[l] && !active_tests);
+    end
+  end
 
+  // Note the lane that walks on and the lanes that wait with a test to make
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active <= 1'b0;
-    end else if (!active_stays) begin
-      active <= !active;
+      walking <= '0;
+      waiting <= '0;
+      turn    <= '0;
+    end else begin
+      walking <= commit & step_test & ~step_hit;
+      waiting <= ready & step_test & ~commit;
+      if (active_found) begin
+        turn <= active_index;
+      end
     end
   end
 

@@ -3,6 +3,7 @@ package vtu_pkg;
 
   // sizing
   localparam int ENGINES = 1;
+  localparam int ENGINE_LANES = 3;
   localparam int SLICES = 4;
   localparam int RAY_SLOTS = 64;
   localparam int RAY_ID_BITS = 6;

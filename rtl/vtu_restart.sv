@@ -3,7 +3,7 @@
 module vtu_restart
   import vtu_pkg::*;
 #(
-  parameter int LANES = 2 * ENGINES
+  parameter int LANES = ENGINE_LANES * ENGINES
 )
 (
   input  logic                                 clk,

@@ -46,7 +46,7 @@ module vtu_slice
   output logic [2:0]                steps
 );
 
-  localparam int LANES = 2 * ENGINES;
+  localparam int LANES = ENGINE_LANES * ENGINES;
   localparam int SOURCES = LANES + 2;
   localparam int SOURCE_BITS = $clog2(SOURCES);
   localparam int SKIP_ENTRIES = 4;
@@ -680,7 +680,7 @@ module vtu_slice
       .clk             (clk),
       .rst_n           (reset_n),
       .test_enable     (test_enable),
-      .load            (lane_load[2*e +: 2]),
+      .load            (lane_load[ENGINE_LANES*e +: ENGINE_LANES]),
       .load_ray        (load_ray),
       .load_tag        (load_tag),
       .load_t_max      (load_t_max),
@@ -690,34 +690,39 @@ module vtu_slice
       .load_state      (load_state),
       .load_lower      (load_lower),
       .load_value_base (leaf_value_base),
-      .mask_load       (lane_mask_load[2*e +: 2]),
+      .mask_load       (lane_mask_load[ENGINE_LANES*e +: ENGINE_LANES]),
       .mask_data       (leaf_read_data),
       .plane_data      (plane_data),
       .first_active    (first_active),
-      .clear           (lane_clear[2*e +: 2]),
-      .empty           (lane_empty[2*e +: 2]),
-      .finished        (lane_finished[2*e +: 2]),
-      .finished_miss   (lane_finished_miss[2*e +: 2]),
-      .leaving         (lane_leaving[2*e +: 2]),
-      .leaving_lost    (lane_lost[2*e +: 2]),
+      .clear           (lane_clear[ENGINE_LANES*e +: ENGINE_LANES]),
+      .empty           (lane_empty[ENGINE_LANES*e +: ENGINE_LANES]),
+      .finished        (lane_finished[ENGINE_LANES*e +: ENGINE_LANES]),
+      .finished_miss   (lane_finished_miss[ENGINE_LANES*e +: ENGINE_LANES]),
+      .leaving         (lane_leaving[ENGINE_LANES*e +: ENGINE_LANES]),
+      .leaving_lost    (lane_lost[ENGINE_LANES*e +: ENGINE_LANES]),
       .test            (engine_test[e]),
-      .ray             (lane_ray[2*e +: 2]),
-      .tag             (lane_tag[2*e +: 2]),
-      .t_max           (lane_t_max[2*e +: 2]),
-      .t_end           (lane_t_end[2*e +: 2]),
-      .tdelta          (lane_tdelta[2*e +: 2]),
-      .negative        (lane_negative[2*e +: 2]),
-      .state           (lane_state[2*e +: 2]),
-      .lower           (lane_lower[2*e +: 2]),
-      .value_base      (lane_value_base[2*e +: 2]),
-      .mask            (lane_mask[2*e +: 2])
+      .ray             (lane_ray[ENGINE_LANES*e +: ENGINE_LANES]),
+      .tag             (lane_tag[ENGINE_LANES*e +: ENGINE_LANES]),
+      .t_max           (lane_t_max[ENGINE_LANES*e +: ENGINE_LANES]),
+      .t_end           (lane_t_end[ENGINE_LANES*e +: ENGINE_LANES]),
+      .tdelta          (lane_tdelta[ENGINE_LANES*e +: ENGINE_LANES]),
+      .negative        (lane_negative[ENGINE_LANES*e +: ENGINE_LANES]),
+      .state           (lane_state[ENGINE_LANES*e +: ENGINE_LANES]),
+      .lower           (lane_lower[ENGINE_LANES*e +: ENGINE_LANES]),
+      .value_base      (lane_value_base[ENGINE_LANES*e +: ENGINE_LANES]),
+      .mask            (lane_mask[ENGINE_LANES*e +: ENGINE_LANES])
     );
   end
 
-  // Call a lane idle when its partner has no walk to make
+  // Call a lane idle when no other lane of its engine has a walk to make
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_idle[l] = lane_empty[l ^ 1] || lane_finished[l ^ 1] || lane_leaving[l ^ 1];
+      lane_idle[l] = 1'b1;
+      for (int k = ENGINE_LANES * (l / ENGINE_LANES); k < ENGINE_LANES * (l / ENGINE_LANES + 1); k++) begin
+        if (k != l && !(lane_empty[k] || lane_finished[k] || lane_leaving[k])) begin
+          lane_idle[l] = 1'b0;
+        end
+      end
     end
   end
 

@@ -25,7 +25,7 @@ module vtu_dda_engine_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic [1:0] load;
+  logic [ENGINE_LANES-1:0] load;
   logic [RAY_ID_BITS-1:0] load_ray;
   logic [TAG_BITS-1:0] load_tag;
   logic [FIX_BITS-1:0] load_t_max;
@@ -35,29 +35,29 @@ module vtu_dda_engine_tb;
   dda_state_t load_state;
   logic [NODE_ADDR_BITS-1:0] load_lower;
   logic [VALUE_BITS-1:0] load_value_base;
-  logic [1:0] mask_load;
+  logic [ENGINE_LANES-1:0] mask_load;
   logic [511:0] mask_data;
   logic [63:0] plane_data;
   logic first_active;
-  logic [1:0] clear;
-  logic [1:0] empty;
-  logic [1:0] finished;
-  logic [1:0] finished_miss;
-  logic [1:0] leaving;
-  logic [1:0] leaving_lost;
+  logic [ENGINE_LANES-1:0] clear;
+  logic [ENGINE_LANES-1:0] empty;
+  logic [ENGINE_LANES-1:0] finished;
+  logic [ENGINE_LANES-1:0] finished_miss;
+  logic [ENGINE_LANES-1:0] leaving;
+  logic [ENGINE_LANES-1:0] leaving_lost;
   logic test;
-  logic [1:0][RAY_ID_BITS-1:0] ray;
-  logic [1:0][TAG_BITS-1:0] tag;
-  logic [1:0][FIX_BITS-1:0] t_max;
-  logic [1:0][FIX_BITS-1:0] t_end;
-  logic [1:0][2:0][FIX_BITS-3:0] tdelta;
-  logic [1:0][2:0] negative;
-  dda_state_t [1:0] state;
-  logic [1:0][NODE_ADDR_BITS-1:0] lower;
-  logic [1:0][VALUE_BITS-1:0] value_base;
-  logic [1:0][511:0] mask;
+  logic [ENGINE_LANES-1:0][RAY_ID_BITS-1:0] ray;
+  logic [ENGINE_LANES-1:0][TAG_BITS-1:0] tag;
+  logic [ENGINE_LANES-1:0][FIX_BITS-1:0] t_max;
+  logic [ENGINE_LANES-1:0][FIX_BITS-1:0] t_end;
+  logic [ENGINE_LANES-1:0][2:0][FIX_BITS-3:0] tdelta;
+  logic [ENGINE_LANES-1:0][2:0] negative;
+  dda_state_t [ENGINE_LANES-1:0] state;
+  logic [ENGINE_LANES-1:0][NODE_ADDR_BITS-1:0] lower;
+  logic [ENGINE_LANES-1:0][VALUE_BITS-1:0] value_base;
+  logic [ENGINE_LANES-1:0][511:0] mask;
 
-  walk_t walk [2];
+  walk_t walk;
   int failures = 0;
   int total_tests = 0;
   int engine_tests = 0;
@@ -146,7 +146,7 @@ module vtu_dda_engine_tb;
 
   task automatic load_lane(int lane, walk_t w, int id);
     @(negedge clk);
-    load = 2'(1 << lane);
+    load = ENGINE_LANES'(1 << lane);
     load_ray = RAY_ID_BITS'(id);
     load_tag = TAG_BITS'(id * 7);
     load_t_max = FIX_BITS'(id);
@@ -162,7 +162,7 @@ module vtu_dda_engine_tb;
     end
     @(negedge clk);
     load = '0;
-    mask_load = 2'(1 << lane);
+    mask_load = ENGINE_LANES'(1 << lane);
     mask_data = w.mask;
     plane_data = w.mask[64 * w.voxel[2][2:0] +: 64];
     first_active = w.mask[bit_of(w.voxel)];
@@ -199,8 +199,8 @@ module vtu_dda_engine_tb;
   end
 
   initial begin
-    walk_t start [2];
-    walk_t expect_walk [2];
+    walk_t start [ENGINE_LANES];
+    walk_t expect_walk [ENGINE_LANES];
     int waited;
     load = '0;
     mask_load = '0;
@@ -219,18 +219,20 @@ module vtu_dda_engine_tb;
     first_active = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    $display("vtu_dda_engine: %0d trials of two rays", TRIALS);
+    $display("vtu_dda_engine: %0d trials of %0d rays", TRIALS, ENGINE_LANES);
     for (int trial = 0; trial < TRIALS; trial++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        start[lane] = draw();
-        expect_walk[lane] = start[lane];
-        model(expect_walk[lane]);
-        total_tests += expect_walk[lane].tests - 1;
+      for (int lane = 0; lane < ENGINE_LANES; lane++) begin
+        walk = draw();
+        start[lane] = walk;
+        model(walk);
+        expect_walk[lane] = walk;
+        total_tests += walk.tests - 1;
       end
-      load_lane(0, start[0], 2 * trial);
-      load_lane(1, start[1], 2 * trial + 1);
+      for (int lane = 0; lane < ENGINE_LANES; lane++) begin
+        load_lane(lane, start[lane], ENGINE_LANES * trial + lane);
+      end
       waited = 0;
-      while (!((finished[0] || leaving[0]) && (finished[1] || leaving[1]))) begin
+      while (!((finished | leaving) == '1)) begin
         @(negedge clk);
         waited++;
         if (waited > 2000) begin
@@ -238,11 +240,11 @@ module vtu_dda_engine_tb;
           $finish;
         end
       end
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < ENGINE_LANES; lane++) begin
         check_lane(lane, expect_walk[lane], trial);
       end
       @(negedge clk);
-      clear = 2'b11;
+      clear = '1;
       @(negedge clk);
       clear = '0;
       if (trial % 1000 == 999) $display("vtu_dda_engine: %0d trials, %0d failures", trial + 1, failures);
