@@ -141,3 +141,11 @@ Faults found by the project's checks
      - ``s_axi_bresp`` and ``s_axi_rresp`` had no reset and stayed unknown until the first write or read.
      - Both reset to OKAY with the AXI4-Lite reset (commit 5d39cc1).
      - passes, 64 control signals known in each of 64 cycles after reset (commit d6231ce)
+   * - throughput runs (``make bench-throughput``), ``workload_block`` at ``ENGINES`` = 3
+     - A slice had one setup unit, which takes a ray every 22 to 27 cycles, so a slice made at most about 1.4 voxel tests a cycle whatever ``ENGINES`` was: 0.454 per engine per cycle at ``ENGINES`` = 3.
+     - One setup unit for each engine (commit 6ad95f0).
+     - passes, 1.141 (commit 075e22d)
+   * - throughput runs, ``workload_diagonal`` at ``ENGINES`` = 1 and 3
+     - An engine's two lanes turned a leaving ray round in 3 to 4 cycles, so visits shorter than that left the engine idle, and a visit of one voxel cost a cycle without a test: 0.964 and 0.967.
+     - A step that tests no voxel commits in its own lane at once (commit f650938), and each engine has three lanes, so one turns its ray round while two alternate (commit 075e22d).
+     - passes, 1.110 and 1.107 (commit 075e22d)

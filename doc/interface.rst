@@ -346,12 +346,12 @@ The tile gives each group of 8 consecutive rays to one slice, the slices in the 
 These figures describe the implementation. The latency script measures the restart, fill and descent figures. The testbench checks the engine's step rate, the miss, wake-up and waiting bounds, and the uncontended restart at the ports: a ray that crosses into a cached leaf under the same lower node, alone in the tile, tests its first voxel in the new leaf at most 8 cycles after its last test in the old one (the step that leaves the leaf, then the 7 cycles below).
 
 * A descent from a slice through the shared upper level returns within 8 cycles when no other descent wants the same bank in the same cycle. Descents to the same word in the same cycle share one read. Each other descent that wants the same bank in the same cycle adds one cycle.
-* A ray that leaves a leaf tests its first voxel in the next leaf within 7 cycles, when the next leaf lies under the same cached lower node, the leaf is cached, the SRAM ports are free and its engine's standby register is empty. Each other restart that wants the same SRAM port in the same cycle adds one cycle. A fill word waits at most 2 cycles for a port that restarts hold. The bound also needs room for two entries in the slice's miss queue, and no other ray's miss may have claimed the lower-node or leaf slot that the restart reads, because either holds the lookup until it clears.
+* A ray that leaves a leaf tests its first voxel in the next leaf within 7 cycles, when the next leaf lies under the same cached lower node, the leaf is cached, the SRAM ports are free and a lane of its engine is empty. Each other restart that wants the same SRAM port in the same cycle adds one cycle. A fill word waits at most 2 cycles for a port that restarts hold. The bound also needs room for two entries in the slice's miss queue, and no other ray's miss may have claimed the lower-node or leaf slot that the restart reads, because either holds the lookup until it clears.
 * An engine tests one voxel of its ray in every cycle, from the ray's second test in a leaf until it hits, misses or leaves the leaf.
-* An engine never waits for the restart pipeline: a ray that leaves a leaf while the pipeline cannot take it is written back to its ray record and queued, so engines, standby registers and the pipeline cannot block each other.
-* A ray's first voxel in a leaf is tested in the standby register, so that an engine that starts the ray steps to its second voxel in its first cycle.
-* A miss waits for no fill of another node, unless that node holds the cache slot that the missing node takes. A ray that starts inside the volume with its upper node cached, and is transferred at least 100 cycles after the ray before it, has its lower-node or leaf miss requested within 80 cycles of its transfer while ``fetch_req_ready`` is high, if the slot that the missing node takes is not being filled, whatever other fills the rays of its slice wait for. The bound also holds while another ray of the slice waits for the slot of its own miss. A slice keeps at most two leaf fills outstanding and requests its misses in order, so while two leaf fills of the slice are outstanding a further leaf miss waits, and so does every miss behind it. A slice sets up one ray at a time, so a ray that follows others closely waits for their setup as well. Both caches of a slice are direct-mapped. A lower node whose word address is ``n`` (its byte address divided by 16) takes slot ``n[7:3] ^ n[12:8]`` of 32. A leaf takes slot ``{v[2][4:3], v[1][4:3], v[0][4:3]} ^ (lower << 1)`` of 64, where ``v`` is any voxel of the leaf and ``lower`` is its lower node's slot, so the 64 leaves of a block of 4 x 4 x 4 take different slots.
+* An engine never waits for the restart pipeline: a ray that leaves a leaf while the pipeline cannot take it is written back to its ray record and queued, so engines, lanes and the pipeline cannot block each other.
+* A ray's first voxel in a leaf is tested as its lane is loaded, so that an engine that starts the ray steps to its second voxel in its first cycle. A step that leaves the leaf or ends the walk takes no engine cycle, so a visit of n voxels costs the engine n − 1 cycles.
+* A miss waits for no fill of another node, unless that node holds the cache slot that the missing node takes. A ray that starts inside the volume with its upper node cached, and is transferred at least 100 cycles after the ray before it, has its lower-node or leaf miss requested within 80 cycles of its transfer while ``fetch_req_ready`` is high, if the slot that the missing node takes is not being filled, whatever other fills the rays of its slice wait for. The bound also holds while another ray of the slice waits for the slot of its own miss. A slice keeps at most two leaf fills outstanding and requests its misses in order, so while two leaf fills of the slice are outstanding a further leaf miss waits, and so does every miss behind it. A slice sets up ``ENGINES`` rays at a time, each in 22 to 27 cycles, so a ray that follows others closely waits for their setup as well. Both caches of a slice are direct-mapped. A lower node whose word address is ``n`` (its byte address divided by 16) takes slot ``n[7:3] ^ n[12:8]`` of 32. A leaf takes slot ``{v[2][4:3], v[1][4:3], v[0][4:3]} ^ (lower << 1)`` of 64, where ``v`` is any voxel of the leaf and ``lower`` is its lower node's slot, so the 64 leaves of a block of 4 x 4 x 4 take different slots.
 * A ray that waits on a lower-node or leaf fill requests its next node, or tests its first voxel in the leaf, within 40 cycles of the fill's last word, whatever other fills the rays of its slice wait for. Each other ray of the slice that waits on the same fill adds up to 8 cycles. As for a miss, the bound needs the slot that the next node takes to be free of fills of other nodes and of other rays that use it at the same time, and fewer than two other leaf fills outstanding in the slice. A ray whose miss waits for the fill of another node in its slot retries within the same bound after that fill's last word, but only while no other ray of its slice waits for a slot, because such rays retry one at a time. A ray that waits on an upper-node fill meets the bound only while no other ray of its slice waits.
-* Rays waiting in a slice are served in turn, so later rays cannot hold one back indefinitely. In the testbench's workload run, no ray stays in the tile for more than 16,384 cycles.
+* Rays waiting in a slice are served in turn, so later rays cannot hold one back indefinitely. In the testbench's workload runs, no ray stays in the tile for more than 16,384 cycles.
 
-Throughput is voxel tests per engine per core cycle. The testbench's workload run writes ``SNAPSHOT`` once every slice has rays to spare and again before the stream ends, and prints ``FIGURE steps_per_engine_cycle`` as the ``STEPS`` difference over the ``CYCLES`` difference times 4 times the engines per slice. Fetch misses in the window count. At the end of the run ``STEPS`` equals the reference model's total step count.
+Throughput is voxel tests per engine per core cycle, at least 1.0. The testbench's workload runs write ``SNAPSHOT`` once every slice has rays to spare and again before the stream ends, and print ``FIGURE steps_per_engine_cycle`` as the ``STEPS`` difference over the ``CYCLES`` difference times 4 times the engines per slice. Fetch misses in the window count. At the end of a run ``STEPS`` equals the reference model's total step count. The workload runs send rays from every direction through a warm block of 4 x 4 x 4 cached leaves, on walks of 30 to 90 tests, and the figure and the 16,384-cycle bound hold for every such stream in which every slice has rays to spare, at every ``ENGINES`` value from 1 to 3.

@@ -62,7 +62,7 @@ Rules of the boundary
 * A descent credit comes back with its answer, so the slice reserves room for 4 answers and never refuses one. The top keeps each slice's descents in order in a queue of 4, and the queue's head waits while its upper-node slot is being filled.
 * The words of one fill arrive in order, word 0 first, but words of different fills of the same slice may interleave. A fill is complete with word 4 of a leaf or word 7 of a lower node.
 * The slice reads ``fill_leaf``, ``fill_slot``, ``fill_word`` and ``fill_data`` only in a cycle in which ``fill_valid`` is high, and the top may change them in any other cycle.
-* ``steps`` counts the standby registers' first-voxel tests and the engines' tests together, so it reaches 2 times ``ENGINES`` at most.
+* ``steps`` counts the lanes' first-voxel tests and the engines' tests together, so it reaches ``ENGINES`` + 1 at most, since the leaf-mask SRAMs give one mask a cycle.
 
 Pin order
 ---------

@@ -331,4 +331,4 @@ The models hold with the rules below. Where the plan left a choice open, the rul
 What is not checked
 -------------------
 
-The models check the rules, not the RTL. The testbench tests named above carry the rules to the RTL. The models do not show that the round-robin arbiter and the queues are fair, only that every waiting ray can finish. ``fill.m`` keeps one cache kind for the lower nodes and leaves, and reduces the word counts. ``restart.m`` leaves out the DDA, the empty-cell exit, the ray-store port, the other slices and ``ENGINES`` = 3. Neither model times anything. The latency script measures the restart and descent latencies and the contended figures.
+The models check the rules, not the RTL. The testbench tests named above carry the rules to the RTL. The models do not show that the round-robin arbiter and the queues are fair, only that every waiting ray can finish. ``fill.m`` keeps one cache kind for the lower nodes and leaves, and reduces the word counts. ``restart.m`` leaves out the DDA, the empty-cell exit, the ray-store port, the other slices and ``ENGINES`` = 3, and gives each engine one standby register where the design's engines have three lanes, so it holds fewer rays in the engines than the design can. Neither model times anything. The latency script measures the restart and descent latencies and the contended figures.

@@ -24,9 +24,9 @@ Levels
      - 26,000 each
      - 2 × ``fakeram7_64x256`` (ray records), 1 × ``fakeram_256x128`` (lower-node cache), 2 × ``fakeram7_64x256`` (leaf masks)
 
-The slice is instantiated with no parameter override, so all four placements are the same database. Its size is set by ``ENGINES`` in ``vtu_pkg``, the number of DDA engines in each slice. ``ENGINES`` is 1, set by the trial synthesis: 72,471, 85,115 and 97,230 slice cells at 1, 2 and 3 engines, of which only 1 stays within the size limit of 78,000 (1.5 times the specification's 52,000). The tile therefore makes 4 voxel tests per core cycle, or 3.4 billion per second at 850 MHz, against the plan's 8 at 2 engines.
+The slice is instantiated with no parameter override, so all four placements are the same database. Its size is set by ``ENGINES`` in ``vtu_pkg``, the number of DDA engines in each slice, each with a ray setup unit and three lanes of its own. ``ENGINES`` is 1: synthesis gives 76,762, 101,805 and 125,711 slice cells at 1, 2 and 3 engines, and only 1 stays within the size limit of 78,000 (1.5 times the specification's 52,000). The tile therefore makes 4 voxel tests per core cycle, or 3.4 billion per second at 850 MHz, against the plan's 8 at 2 engines.
 
-The engines set the slice's area, so their number is confirmed by the trial synthesis, and any value from 1 to 3 is accepted. The range stops at 3 for two reasons. The slice reports its voxel tests on a 3-bit ``steps`` port, and a slice makes at most 2 × ``ENGINES`` tests in a cycle (one in each engine and one in each standby register), so 3 engines with 6 tests are the most that the port can count. Every engine also shares the slice's one lower-node SRAM port for its restarts. An average leaf visit of 8 voxels costs an engine 7 cycles, so 3 engines offer about 0.43 restarts per cycle to that port, which fills need as well.
+The engines set the slice's area, so their number is confirmed by synthesis, and any value from 1 to 3 is accepted. Each engine brings its own setup unit and lanes, so the supply of new rays and the lanes' turnaround grow with the engines. What the engines share is the slice's one lower-node SRAM port and its one leaf-mask read a cycle, which every restart uses once. An average leaf visit of 8 voxels costs an engine 7 cycles, so 3 engines offer about 0.43 restarts per cycle to those ports, which fills need as well, and the range stops there. A slice makes at most ``ENGINES`` + 1 voxel tests in a cycle, one in each engine and one first-voxel test, because the leaf-mask SRAMs give one mask a cycle, and the 3-bit ``steps`` port counts them.
 
 Units
 -----
@@ -65,7 +65,7 @@ Slice (``vtu_slice``):
    * - unit
      - job
    * - ``vtu_ray_setup``
-     - clips a new ray to its t range, recovers the direction from the reciprocal with a shared iterative divider, and computes the first DDA state
+     - ``ENGINES`` copies, each of which clips a new ray to its t range, recovers the direction from the reciprocal with an iterative divider, and computes the first DDA state in 20 cycles
    * - ``vtu_ray_store``
      - 64 ray records of 512 bits in two 64x256 SRAMs, the free list and the SRAM port arbiter
    * - ``vtu_lower_cache``
@@ -75,7 +75,7 @@ Slice (``vtu_slice``):
    * - ``vtu_restart``
      - the restart pipeline from a leaf exit to the first voxel test in the next leaf
    * - ``vtu_dda_engine``
-     - ``ENGINES`` copies, each walking one leaf one voxel per cycle, with a standby register for the next ray
+     - ``ENGINES`` copies, each walking one leaf one voxel per cycle, with three lanes that each hold a ray and its leaf mask
    * - ``vtu_descent_port``
      - descent requests to the top's upper level and their answers
    * - ``vtu_cell_exit``
@@ -134,7 +134,7 @@ A descent is counted from the first cycle in which the slice's output register h
 Restart
 ~~~~~~~
 
-The restart loop is the critical path. A ray that leaves a leaf under a cached lower node, into a cached leaf, tests its first voxel within 7 cycles when it finds the SRAM ports free and its engine's standby register empty:
+The restart loop is the critical path. A ray that leaves a leaf under a cached lower node, into a cached leaf, tests its first voxel within 7 cycles when it finds the SRAM ports free and a lane of its engine empty:
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +152,20 @@ The restart loop is the critical path. A ray that leaves a leaf under a cached l
    * - 5
      - read both leaf-mask SRAMs
    * - 6
-     - load the mask and DDA state into the engine's standby register
+     - load the mask and DDA state into an empty lane
    * - 7
-     - first voxel test, in the standby register
+     - first voxel test, in the lane
 
 These rules apply under contention:
 
 * Restarts take the lower-node and leaf SRAM ports ahead of fills, and a fill word waits at most 2 cycles for a port that restarts hold.
 * Each other restart that wants the same SRAM port in the same cycle adds one cycle.
-* A ray that reaches the last stage while its standby register is full waits there.
-* An engine never waits for the pipeline. A ray that leaves a leaf while the pipeline cannot take it is written back to its ray record and queued for restart. Engines, standby registers and the pipeline therefore cannot block each other.
+* A ray that reaches the last stage while no lane is empty waits there.
+* An engine never waits for the pipeline. A ray that leaves a leaf while the pipeline cannot take it is written back to its ray record and queued for restart. Engines, lanes and the pipeline therefore cannot block each other.
 
 One case misses the rule on contention. A restart that loses the same-cycle arbitration to another restart is written back to its ray record and read again, and tests its first voxel after 11 cycles, where the rule gives 8 (7 and one for the contender). It stands as an open item of sign-off.
 
-A restart is counted from the first cycle in which the engine's lane shows the ray leaving its leaf (cycle 1, the arbitration) to the first cycle in which the standby register holds the ray with its first voxel tested, both included.
+A restart is counted from the first cycle in which the engine's lane shows the ray leaving its leaf (cycle 1, the arbitration) to the first cycle in which a lane holds the ray with its first voxel tested, both included.
 
 A child bit of 0 in cycle 3 is an empty cell of 8, and the ray goes to the cell exit instead of the leaf SRAMs. Rays that were woken by a fill, and rays whose descent returned a lower node, enter the same pipeline after a ray-store read of their state.
 
@@ -223,9 +223,41 @@ Engines
 
 The DDA step takes one cycle: the three-way minimum of the crossing distances, the advance, and the active-bit test of the next voxel. To fit the cycle, the engine looks up the active bits of all three candidate voxels while it compares, and the minimum selects one of them.
 
-The first voxel of a visit is tested in the standby register. While the current ray walks, the engine also computes the standby ray's next step, so in the cycle in which the current ray hits, ends or leaves the leaf, the engine takes the standby ray with that step done and tests a voxel. A visit of n voxels therefore costs the engine n − 1 cycles, and the engine loses no cycle at a leaf exit when its standby register is full.
+An engine has three lanes, each holding one ray with its walk state and leaf mask. The first voxel of a visit is tested as the mask is loaded into an empty lane. Each cycle the engine takes its active and standby lanes from registers: the lane that walked in the last cycle stays active, otherwise a lane that waited with a test to make goes first, then any lane with a ray, in turn. Every lane computes its next step, so in the cycle in which the active ray hits, ends or leaves the leaf, the standby lane's step is committed with its voxel test. A step that tests no voxel (it leaves the leaf or ends the walk) commits in its own lane at once and takes no engine cycle. A visit of n voxels therefore costs the engine n − 1 cycles, a visit of one voxel none, and while one lane turns its ray round to the restart pipeline or the ray store, the other two keep the engine busy.
 
-Throughput is voxel tests per engine per core cycle, with the first-voxel tests of the standby registers included, and the target is 1.0. The workload run of the top-level testbench measures it over a window in which every slice has rays to spare, with misses counted, and prints ``FIGURE steps_per_engine_cycle``. The interface specification (Latency and throughput) defines the figure.
+Each engine also has its own setup unit, which takes a new ray every 22 to 27 cycles, so a slice starts up to ``ENGINES`` rays in that time.
+
+Throughput is voxel tests per engine per core cycle, with the first-voxel tests of the lanes included, and the target is 1.0. The interface specification (Latency and throughput) defines the figure and the workload over which it holds. The testbench measures it in three runs, each over a window in which every slice has rays to spare, with misses counted, and prints ``FIGURE steps_per_engine_cycle``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rays
+     - tests per ray (leaf visits)
+     - ``ENGINES`` = 1
+     - ``ENGINES`` = 2
+     - ``ENGINES`` = 3
+   * - ``workload``
+     - groups of 8 neighbouring rays in every direction through a block of 4 x 4 x 4 cached leaves
+     - 56.8 on average
+     - 1.139
+     - not run
+     - not run
+   * - ``workload_block``
+     - rays across the block from a face, 0.8 or more of the direction along the face's axis
+     - 32.8 (4.1)
+     - 1.141
+     - 1.142
+     - 1.141
+   * - ``workload_diagonal``
+     - rays from a corner of the block toward the opposite corner
+     - 85.6 (9.9)
+     - 1.110
+     - 1.109
+     - 1.107
+
+``make bench-throughput`` runs the last two at 1 and 3 engines and fails below 1.0, and ``BENCH_ENGINES=2 scripts/run_bench.sh workload_block workload_diagonal`` runs them at 2. The figures are those of the RTL of commit 075e22d.
 
 Misses and fills
 ~~~~~~~~~~~~~~~~
@@ -374,7 +406,7 @@ The macros stand in columns with their pins facing the logic. The table gives th
      - ray setup, descent port, cell exit, miss unit, hit unit and the boundary registers, beside the pin edge
      - 
 
-A restart runs eastward, from the lower-node read at the far edge through the popcount and the leaf tag match to the leaf-mask read, and the mask goes back west into an engine's standby register. The engines, leaf tags and restart pipeline hold about half of the flops, so their column takes half of the width that the macros leave. The leaf-mask and ray SRAMs stand back to back.
+A restart runs eastward, from the lower-node read at the far edge through the popcount and the leaf tag match to the leaf-mask read, and the mask goes back west into an empty lane of an engine. The engines, leaf tags and restart pipeline hold about half of the flops, so their column takes half of the width that the macros leave. The leaf-mask and ray SRAMs stand back to back.
 
 The SRAMs block M1 to M4, and over them only M6 runs horizontally, beside the power straps. The split pairs leave a channel about 38 um tall across the middle of the slice, open on every layer, for the routes between the engines and the pin-side logic. With both pairs stacked against the north edge, those routes had to pass a strip along the south edge on M2 and M3, and the global route read about 900 ps more delay than placement had estimated.
 
