@@ -576,6 +576,30 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 48,262 after the round
      - 
      - `top_route_t17.rst`_; SIGNOFF PASS
+   * - R14
+     - ``vtu_slice``
+     - 075e22d (one setup unit and three lanes per engine), flow 075e22d
+     - synthesis, placement, clock tree and global route; the route stage had not ended at the record
+     - +4.7 after placement, -41.0 after the clock stage, +7.7 after the global route
+     - 0 after the global route
+     - not run
+     - 0
+     - not run
+     - 76,762 (synthesis), 103,114 after the global route
+     - 
+     - `slice_route_r14.rst`_
+   * - T18 trial
+     - ``vtu``
+     - b0a3657, flow 075e22d
+     - on R14's clock-stage views, with the slice timed by its budget model from the clock tree on: synthesis, placement, clock tree and global route, to judge the model
+     - +17.3 after placement, -72.7 after the clock stage, -74.5 after the global route
+     - -411 after the global route
+     - 1,861 endpoints short at FF on the global route; on placement wires 53 slice inputs (up to -5.0) and 59 top registers
+     - 0
+     - not run
+     - 49,155 after the global route
+     - 
+     - `slice_route_r14.rst`_
 
 .. _slice_place_s1.rst: slice_place_s1.rst
 .. _engines.rst: engines.rst
@@ -627,3 +651,4 @@ Each row is one run of the flow that decided something. Timing is at the slow co
 .. _top_route_t16.rst: top_route_t16.rst
 .. _top_route_t17.rst: top_route_t17.rst
 .. _flat_timing_t16.rst: flat_timing_t16.rst
+.. _slice_route_r14.rst: slice_route_r14.rst

@@ -1,0 +1,109 @@
+R14 and T18: both levels again on the RTL of 075e22d
+=====================================================
+
+The slice's RTL changed for throughput in three commits. Commit 6ad95f0 gives each engine its own ray setup unit, commit f650938 lets a step that tests no voxel commit in its own lane at once, and commit 075e22d gives each engine three lanes. The throughput runs had read 0.454 voxel tests per engine per cycle at ``ENGINES`` = 3 and 0.964 on near-diagonal walks at ``ENGINES`` = 1. On the new RTL they read 1.107 to 1.142 at 1, 2 and 3 engines (Engines in the specification). The layouts of R13 and T17 came from the RTL before, so both levels are built again, with the flow of commit 075e22d: the slice as R14 and the top, on R14's views, as T18. All runs use 8 threads for the slice and 4 for the top.
+
+Slice, R14
+----------
+
+The change adds 921 flops to the slice, almost all of them in the third lanes, and synthesis gives 76,762 cells, against 72,380 before. That leaves 1,238 cells under the size check of 78,000. Placement starts at 59% of the core, inside the floorplan check's window of 50% to 64% around the specification's 54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - cells
+     - time
+   * - synthesis
+     - 
+     - 
+     - 76,762
+     - 202 s
+   * - placement
+     - +4.7
+     - 0
+     - 86,371
+     - 1,908 s
+   * - clock tree, built
+     - -233.8
+     - -51,812
+     - 91,014
+     - 
+   * - clock stage, repaired
+     - -41.0
+     - -1,951
+     - 99,372
+     - 1,064 s
+   * - global route, first
+     - -172.7
+     - -57,522
+     - 99,374
+     - 
+   * - global route, repaired
+     - +7.7
+     - 0
+     - 103,114
+     - 3,778 s
+
+::
+
+   flow: clock: WNS -41.0 ps, TNS -1951.2 ps, SLVT 0 of 99372 cells
+   flow: global_route: WNS 7.7 ps, TNS 0.0 ps, SLVT 0 of 103114 cells
+
+The global route has no overflow, with 39.6% of the resources used and M2 at 61.0%, as R13's flow read on the RTL before (39.4% and 60.2%):
+
+::
+
+   M2              681223        415635           61.01%             0 /  0 /  0
+   Total          3775979       1495951           39.62%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1041531 um
+
+.. image:: images/vtu_slice_global_route_r14.png
+
+The route stage started at 04:43. Its own global route read WNS -338.1 ps before the detailed route (``route_global``), as T16's route stage read worse than its global-route stage, and the detailed route had not ended when this record was written. The stages after it (the ECO rounds, ``eco_vt``, final, GDS), the slice's whole sign-off run and its views from the final database have not been run on this RTL.
+
+Top, T18 trial on R14's clock-stage views
+-----------------------------------------
+
+The top's flow now times the slice in every stage that repairs timing, from the clock tree to ``eco_vt``, by a model held to the slice's port budgets (``flow/vtu/budget_model.tcl``), so that its repair sees the minimum delays that flat timing holds its side to. The final stage and sign-off keep the slice's real view. To judge the model before the slice is routed, the top ran to its global route on views written from R14's clock stage (``SLICE_VIEW_STAGE=clock``). Those views estimate the slice's wires from placement, so the top's figures here are a trial and not T18's result.
+
+::
+
+   budget_model: slow corner, reference 478.8 ps behind the clock pin
+   budget_model: input setup at least -32.8 ps, output clock to output at least 983.8 ps
+   budget_model: fast corner, reference 297.0 ps behind the clock pin
+   budget_model: input hold at least 289.0 ps, output clock to output at most 305.0 ps
+
+The models move 794 input constraints and 378 output tables of each corner. Placement read +17.3 ps with 39,035 cells. The clock stage balanced the top's registers to 954.5 to 992.0 ps at SS and 562.8 to 589.7 ps at FF, against the slices' 952.9 to 959.3 ps and 596.9 to 602.3 ps with their insertion, and ended at -72.7 ps with 47,362 cells. Its hold repair, which keeps 40 ps of setup, found 4,998 endpoints short at FF and placed 7 buffers.
+
+The global-route stage read -1,226.2 ps on its first route, on a net of node fetch's read pointer that fans out to the per-slice fill copies (3,240 ps of slew at ``fill_data[107]_reg/D``, before repair), the path class that T16's route stage showed. After repair it read:
+
+::
+
+   flow: global_route_first: WNS -1226.2 ps, TNS -20806.8 ps, SLVT 0 of 47366 cells
+   flow: global_route: WNS -74.5 ps, TNS -411.0 ps, SLVT 0 of 49155 cells
+
+The route had no overflow (18.1% of the resources). Its hold repair keeps 10 ps of setup and stopped with 1,861 endpoints short on the global route's wires, after one buffer (RSZ-0064). A probe of the saved database with the budget models, on placement wires at FF, split the short endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst (ps)
+   * - slice inputs, all at ``u_slice_se`` (``fill_data``, ``fill_slot``, ``fill_word``)
+     - 53
+     - -5.0
+   * - the top's own registers (scan inputs behind the root table and the clock divider's phase, the upper cache's lanes)
+     - 59
+     - -111.8
+
+So the budget model asks little of the boundary at this stage: the clock stage had already balanced the top's boundary registers to the slices' reference, and only one slice's fill ports fall short, by 5 ps. The top's own hold misses are the classes that its later ECO rounds mend.
+
+What was not run
+----------------
+
+- The slice's detailed route and every later stage, its sign-off run, and the project's own checks on the new slice.
+- The top's route and every later stage on R14's final views, its sign-off run, and flat timing of the pair.
