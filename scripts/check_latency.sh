@@ -53,7 +53,7 @@ echo "check_latency: running the bench${*:+ with $*}, log in $log"
 start=$SECONDS
 "$out/obj/Vvtu_latency_tb" "$@" > "$log" 2>&1
 status=$?
-grep -E '^latency: (bounds|volume|phase|four|restart,|fill|descent,|OVER|ERROR|[0-9]+ rays)' "$log" \
+grep -E '^latency: (bounds|volume|phase|two|four|restart,|fill|descent,|OVER|ERROR|[0-9]+ rays)' "$log" \
   | awk '/^latency: OVER/ { if (++over > 10) next } { print } END { if (over > 10) print "latency: " over - 10 " more over their bounds in the log" }'
 echo "check_latency: the run took $((SECONDS - start)) s"
 verdict=$(grep -E '^check_latency: ' "$log" | tail -n 1)

@@ -9,6 +9,8 @@ module vtu_latency_tb;
   localparam int DESCENT_BOUND = 8;
   localparam int FILL_WAIT_BOUND = 2;
 
+  localparam int LANES = ENGINE_LANES * ENGINES;
+  localparam int SAME_CYCLE_PASSES = 28;
   localparam int HALF_PERIOD = 588;
   localparam longint CYCLE_LIMIT = 100000;
   localparam int NW = 0;
@@ -21,8 +23,8 @@ module vtu_latency_tb;
   // Event definitions
   // A restart starts in the first cycle in which the engine's lane shows the ray
   // leaving its leaf (cycle 1, the arbitration) and ends in the first cycle in
-  // which the standby register holds the ray with its first voxel tested, which
-  // is the cycle in which the slice counts that test. A descent starts in the
+  // which a lane holds the ray with its first voxel tested, which is the cycle
+  // in which the slice counts that test. A descent starts in the
   // first cycle in which the slice's output register holds the request and ends
   // in the cycle at whose end the slice's input register takes the response.
   // Both counts include their first and last cycles.
@@ -163,7 +165,7 @@ module vtu_latency_tb;
   int           restart_high [RESTART_KINDS];
   int           restart_over [RESTART_KINDS];
   int           restart_excluded = 0;
-  bit           two_lane_seen = 1'b0;
+  int           same_cycle_meetings = 0;
 
   // fill probe
   bit           fill_tracking = 1'b0;
@@ -417,34 +419,39 @@ module vtu_latency_tb;
   // Time every restart of the north-west slice from its leaf exit
   function automatic void watch_restarts();
     logic [RAY_ID_BITS-1:0] ray;
+    int                     leaving;
     int                     others;
     int                     kind;
     int                     latency;
     int                     allowed;
-    bit                     first_out [2];
+    bit                     first_out [LANES];
 
-    // find the lanes in their first cycle out of a leaf under the same lower node
-    for (int l = 0; l < 2; l++) begin
+    // find every lane in its first cycle out of a leaf under the same lower node
+    leaving = 0;
+    for (int l = 0; l < LANES; l++) begin
       first_out[l] = u_dut.u_slice_nw.lane_leaving[l] && !u_dut.u_slice_nw.lane_lost[l]
                      && !u_dut.u_slice_nw.lane_tried[l];
+      if (first_out[l]) begin
+        leaving++;
+      end
+    end
+    if (leaving > 1) begin
+      same_cycle_meetings++;
     end
 
-    // open a record for each, with what wanted the lower-node port in that cycle
-    for (int l = 0; l < 2; l++) begin
+    // open a record for each, with what else wanted the lower-node port in that cycle
+    for (int l = 0; l < LANES; l++) begin
       if (!first_out[l]) begin
         continue;
       end
       ray = u_dut.u_slice_nw.lane_ray[l];
-      others = (first_out[1 - l] ? 1 : 0) + (u_dut.u_slice_nw.u_restart.store_wants ? 1 : 0);
+      others = leaving - 1 + (u_dut.u_slice_nw.u_restart.store_wants ? 1 : 0);
       restart[ray].active = 1'b1;
       restart[ray].start = cycle;
       restart[ray].others = others;
       restart[ray].forced = u_dut.u_slice_nw.lower_force ? 1 : 0;
       restart[ray].held = 0;
       restart[ray].turned_away = !u_dut.u_slice_nw.lane_take[l];
-      if (first_out[1 - l]) begin
-        two_lane_seen = 1'b1;
-      end
     end
 
     // count the cycles that each ray spends held in a stage or waiting for a forced fill
@@ -470,8 +477,8 @@ module vtu_latency_tb;
       end
     end
 
-    // close a record when its standby register has the first voxel tested
-    for (int l = 0; l < 2; l++) begin
+    // close a record when its lane has the first voxel tested
+    for (int l = 0; l < LANES; l++) begin
       if (!u_dut.u_slice_nw.lane_mask_load[l]) begin
         continue;
       end
@@ -834,38 +841,52 @@ module vtu_latency_tb;
     wait_idle();
   endtask
 
-  // Let both lanes of the engine leave their leaves in one cycle
-  // Ray C starts on the last voxel of a leaf, so its first step leaves it. When
-  // it waits in the standby register as ray B leaves a leaf, the engine commits
-  // C's step in the same cycle, and both rays want the pipeline together. B
-  // crosses the block of leaves on a diagonal, so that it still walks when C,
-  // set up after it, reaches the standby register.
+  // Let two lanes of the engine leave their leaves in one cycle
+  // The edge ray starts on the last voxel of a leaf, so its step out commits in
+  // the cycle after its first test, because a step that tests no voxel commits
+  // at once. The walker crosses one empty cell and then a row of warm leaves, 8
+  // voxels each, so it leaves a leaf every 14 cycles. Both want the pipeline in
+  // one cycle when the edge ray is loaded in the cycle of the walker's last test
+  // in a leaf. The slice sets up one ray at a time, so the edge ray is sent
+  // after the walker's descent request, from which it reaches a lane in a fixed
+  // time, and one cycle later in each pass.
   task automatic same_cycle_restarts();
     logic [207:0] walker;
     logic [207:0] edge_ray;
+    int           met;
+    int           previous;
     begin_phase("two lanes leave together");
-    walker = make_ray(32, 0, 4, PLUS, 2 * PLUS, 0, 29 * ONE);
+    walker = make_ray(24, 4, 4, PLUS, 0, 0, 37 * ONE);
     edge_ray = make_ray(39, 20, 4, PLUS, 0, 0, 12 * ONE);
     pad_to(NW);
     queue_ray(walker);
     queue_ray(edge_ray);
     wait_idle();
-    for (int delay = 0; delay < 48 && !two_lane_seen; delay += 2) begin
+    met = 0;
+    for (int delay = 0; delay < SAME_CYCLE_PASSES; delay++) begin
       pad_to(NW);
+      wait_idle();
       queue_ray(walker);
-      wait (ray_queue.size() == 0);
+      while (!u_dut.desc_req_valid[NW]) begin
+        @(negedge clk);
+      end
       wait_cycles(delay);
+      previous = same_cycle_meetings;
       queue_ray(edge_ray);
       wait_idle();
+      if (same_cycle_meetings > previous) begin
+        met++;
+      end
     end
-    if (!two_lane_seen) begin
-      fail("no two restarts of one engine met in one cycle");
+    $display("latency: two lanes left together in %0d of %0d passes", met, SAME_CYCLE_PASSES);
+    if (met == 0) begin
+      fail("no two lanes left their leaves in one cycle");
     end
   endtask
 
   // Crowd one slice with rays that walk warm leaves
-  // Eight rays share the engine's two lanes, so restarts queue in the pipeline,
-  // wait for a standby register and meet the ray store's own restarts.
+  // Eight rays share the engine's lanes, so restarts queue in the pipeline,
+  // wait for an empty lane and meet the ray store's own restarts.
   // Rays along the rows at z = 12 under lower node 1, 0, 0 evict their own
   // leaves, so they keep fill words coming while the warm rays restart.
   task automatic crowded_slice();
