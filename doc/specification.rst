@@ -172,7 +172,7 @@ A child bit of 0 in cycle 3 is an empty cell of 8, and the ray goes to the cell 
 Measured latencies
 ~~~~~~~~~~~~~~~~~~
 
-``make check-latency`` runs a latency bench on the whole tile and checks every restart, fill wait and descent against its bound. A held cycle is one in which the ray stays in a stage of the restart pipeline.
+``make check-latency`` runs a latency bench on the whole tile and checks every restart, fill wait and descent against its bound. The figures below are those of the RTL of commit 075e22d, with the bench of commit 8c85727, which watches every lane of every engine. A held cycle is one in which the ray stays in a stage of the restart pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -182,27 +182,27 @@ Measured latencies
      - measured (cycles)
      - bound (cycles)
    * - restart, uncontended
-     - 204
+     - 438
      - 7
      - 7
    * - restart, delayed by a forced fill write
-     - 7
-     - 9 to 17
+     - 2
+     - 12 to 16
      - 7, one for the fill and one for each held cycle, met exactly
    * - restart, held in the pipeline
-     - 114
-     - 8 to 25
+     - 15
+     - 9 to 18
      - 7 and one for each held cycle, met exactly
    * - restart with another restart in the same cycle
-     - 19
+     - 25
      - 7 to 11
-     - 7, one for each contender and one for each held cycle; missed once, by the restart that lost the arbitration and was written back (11 against 8)
+     - 7, one for each contender and one for each held cycle; missed twice, by the restarts that lost the arbitration and were written back (11 against 8)
    * - fill word waiting at the head for a port
      - 1,152
      - at most 2
      - 2
    * - descent, uncontended
-     - 252
+     - 306
      - 7
      - 8
    * - four descents in one region, to four banks

@@ -579,7 +579,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - R14
      - ``vtu_slice``
      - 075e22d (one setup unit and three lanes per engine), flow 075e22d
-     - synthesis, placement, clock tree and global route; the route stage had not ended at the record
+     - synthesis, placement, clock tree and global route; the detailed route was stopped in its first pass
      - +4.7 after placement, -41.0 after the clock stage, +7.7 after the global route
      - 0 after the global route
      - not run

@@ -62,7 +62,7 @@ The global route has no overflow, with 39.6% of the resources used and M2 at 61.
 
 .. image:: images/vtu_slice_global_route_r14.png
 
-The route stage started at 04:43. Its own global route read WNS -338.1 ps before the detailed route (``route_global``), as T16's route stage read worse than its global-route stage, and the detailed route had not ended when this record was written. The stages after it (the ECO rounds, ``eco_vt``, final, GDS), the slice's whole sign-off run and its views from the final database have not been run on this RTL.
+The route stage's own global route read WNS -338.1 ps before the detailed route (``route_global``), as T16's route stage read worse than its global-route stage. The detailed route was stopped 20 minutes in, at 30% of its first pass with 10,298 violations and 24.5 GB, because it could not end before this record's commit landed. The next run restarts from the saved global route. The stages after it (the ECO rounds, ``eco_vt``, final, GDS), the slice's whole sign-off run and its views from the final database have not been run on this RTL.
 
 Top, T18 trial on R14's clock-stage views
 -----------------------------------------

@@ -23,7 +23,7 @@ The design is **not signed off**. The slice's RTL changed after the last layouts
 | outline | 2:1 rectangle | 613.44 x 306.72 um (2.000:1); slice 265.32 x 135.0 um; corridor 31.32 um, east channel 11.88 um, spine 80.60 um | T5 (floorplan check on the top) |
 | routing layers | slice to M6, top to M7, M8 and M9 for power | slice signals and pins to M6, top to M7, top supply pins on M9 | floorplan check, C4 and T5 |
 | scan | every flop but the reset synchronizers on a chain, 8 chains per level, 40 ports | slice 8 chains of 1,909 flops (R13), top 8 of 1,019 or 1,020 (T17), 32 straight through to the slices | `make check-scan`, R13 and T17 |
-| restart and descent latencies | restart at most 7 cycles uncontended, plus one per contender; descent at most 8 | restart 7, descent 7; a restart that loses the same-cycle arbitration takes 11 (pending) | `make check-latency` on 6c9bdaa |
+| restart and descent latencies | restart at most 7 cycles uncontended, plus one per contender; descent at most 8 | restart 7 (438 samples), descent 7 (306 samples); a restart that loses the same-cycle arbitration takes 11 (2 of 25 contended samples, pending) | `make check-latency` on the RTL of 075e22d, bench of 8c85727 |
 | static IR drop | 2.0% top, 0.5% slice | slice 0.29% VDD, 0.28% VSS (sign-off, R13); top 1.31% VDD, 1.61% VSS from the package's bumps, with each slice at the 44.6 mW of its own run (sign-off, T17; T12 and T16 read the same) | R13, T17 |
 | testbench | every run passes, all runs under 40 s | 10 of 10 runs pass, 26.4 s together on a loaded machine | signoff bench on e92b977 |
 | coverage | 90% of lines and branches | passes at both levels (slice 99.8% and 99.3%, top 99.9% and 99.5% on 6c9bdaa) | signoff coverage on e92b977 |
@@ -40,7 +40,7 @@ Open:
 - the top on R14's final views (T18): a trial to its global route on R14's clock-stage views read -74.5 ps with the budget model, which asked only 53 slice inputs for up to 5 ps more hold at FF on placement wires; the route and later stages, its sign-off run and flat timing of the pair are not done;
 - flat timing (`signoff/pending`), last run on T17 with R13: hold missed at FF by 4.9 ps on 5 paths into a slice, and the top's side of 37 of 56 port groups missed its share's hold term, because the top's repair saw the slice's timing model rather than its budget; the budget model is the fix, not yet shown on a routed top;
 - release 1.0, which waits for both levels, flat timing and a `make signoff` run from a clean checkout (about 12 hours in sequence);
-- the restart that loses the same-cycle arbitration (`signoff/pending`, 11 cycles against 8 on the RTL before 6ad95f0);
+- the restart that loses the same-cycle arbitration (`signoff/pending`, 11 cycles against 8, 2 of 25 contended samples on the RTL of 075e22d);
 - the mutants that survive: in the slice 3, 17 and 101 (no port change, or a record order that the specification leaves free), 97 and 102 (the ray store's port sharing, which no bound at the ports catches), at the top 21 and 95 (no port change), with the analysis in `runs/bench_latency_checks.rst`; on the present RTL the slice's 11 and 106 (the engine's lane choice, which changes only speed) and the top's 104.
 
 Timing and power figures that touch the SRAMs rest on their typical-only views with a 10% derate, and the top's figures on the slice's abstract and timing model, so they are estimates.
