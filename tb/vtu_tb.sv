@@ -2218,7 +2218,7 @@ module vtu_tb;
   } watch_t;
   watch_t watched [$];
 
-  // Latency scene: full leaves in regions 0 to 2, and one leaf in region 3 whose only active voxel is its far corner
+  // Latency scene: full leaves in regions 0 to 2, one leaf in region 3 whose only active voxel is its far corner, and the tie patches in region 4
   function automatic void build_latency_scene();
     logic [4095:0] cells;
     logic [511:0] leaf_cells;
@@ -2278,6 +2278,113 @@ module vtu_tb;
     mask[511] = 1'b1;
     write_leaf(walk_leaf, next_value, mask);
     next_value = next_value + 20'd1;
+
+    // region 4: the tie patches
+    build_tie_region();
+  endfunction
+
+  // Tie region: one lower node with a patch of 2 x 2 leaves for each pair of axes
+  // A ray along the diagonal of a pair, from a voxel's centre, meets both axes'
+  // faces at the same t in every step, and the tie goes to the first axis of
+  // the pair. In each patch a voxel is active where the second axis less the
+  // first is 1 mod 4, and every ray starts where that difference is 0 mod 4, so
+  // a ray that takes its ties the right way misses, and one that steps the
+  // second axis first hits at its first tie.
+  localparam logic [5:0] TIE_KEY = 6'd4;
+  localparam int TIE_ENTRY = 4;
+  localparam logic [35:0] TIE_LOWER = 36'h2_4000_0000;
+  localparam int TIE_PAIRS = 3;
+  localparam int TIE_RAYS = 8;
+  localparam int TIE_FIRST [TIE_PAIRS] = '{0, 0, 1};
+  localparam int TIE_SECOND [TIE_PAIRS] = '{1, 2, 2};
+  localparam int TIE_FIXED [TIE_PAIRS] = '{2, 1, 0};
+  localparam int TIE_PATCH [TIE_PAIRS][3] = '{'{0, 0, 0}, '{2, 2, 0}, '{0, 2, 2}};
+  localparam int TIE_START_FIRST [TIE_RAYS] = '{0, 1, 2, 3, 0, 1, 4, 5};
+  localparam int TIE_START_SECOND [TIE_RAYS] = '{0, 1, 2, 3, 4, 5, 0, 1};
+  logic [35:0] tie_upper = '0;
+
+  function automatic void build_tie_region();
+    logic [4095:0] cells;
+    logic [511:0] leaf_cells;
+    logic [511:0] mask;
+    logic [35:0] leaf_block;
+    logic [35:0] region;
+    int pair;
+    int leaf [3];
+    int n;
+
+    // mark the leaf cells of the three patches
+    leaf_cells = '0;
+    for (int p = 0; p < TIE_PAIRS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        leaf = TIE_PATCH[p];
+        leaf[TIE_FIRST[p]] += i % 2;
+        leaf[TIE_SECOND[p]] += i / 2;
+        leaf_cells[64 * leaf[2] + 8 * leaf[1] + leaf[0]] = 1'b1;
+      end
+    end
+
+    // write the upper node, the lower node and the leaves in child order
+    region = region_corner(TIE_KEY);
+    tie_upper = allocate(64);
+    cells = '0;
+    cells[0] = 1'b1;
+    write_node(tie_upper, 64, cells, TIE_LOWER);
+    leaf_block = allocate(5 * $countones(leaf_cells));
+    write_node(TIE_LOWER, 8, {3584'd0, leaf_cells}, leaf_block);
+    note_lower(TIE_LOWER);
+    n = 0;
+    for (int l = 0; l < 512; l++) begin
+      if (!leaf_cells[l])
+        continue;
+      leaf = '{l % 8, (l / 8) % 8, l / 64};
+      pair = 0;
+      for (int p = 0; p < TIE_PAIRS; p++)
+        if (leaf[TIE_FIXED[p]] == TIE_PATCH[p][TIE_FIXED[p]] && leaf[TIE_FIRST[p]] / 2 == TIE_PATCH[p][TIE_FIRST[p]] / 2
+            && leaf[TIE_SECOND[p]] / 2 == TIE_PATCH[p][TIE_SECOND[p]] / 2)
+          pair = p;
+      mask = '0;
+      for (int v = 0; v < 512; v++) begin
+        int voxel [3];
+        voxel = '{v % 8, (v / 8) % 8, v / 64};
+        mask[v] = ((voxel[TIE_SECOND[pair]] - voxel[TIE_FIRST[pair]]) & 3) == 1;
+      end
+      write_leaf(leaf_block + 36'(5 * n), next_value, mask);
+      next_value = next_value + 20'($countones(mask));
+      note_leaf(leaf_block + 36'(5 * n), TIE_LOWER,
+                {region[35:24] + 12'(8 * leaf[2]), region[23:12] + 12'(8 * leaf[1]), region[11:0] + 12'(8 * leaf[0])});
+      n++;
+    end
+  endfunction
+
+  // ray of a tie patch, ended at its t maximum before it leaves the patch
+  function automatic logic [207:0] tie_ray(int pair, int index);
+    logic [35:0] region;
+    real origin [3];
+    real direction [3];
+    logic [207:0] ray;
+    trace_t result;
+    region = region_corner(TIE_KEY);
+    for (int a = 0; a < 3; a++) begin
+      origin[a] = real'(8 * TIE_PATCH[pair][a]) + 0.5;
+      direction[a] = 0.0;
+    end
+    origin[0] += real'(region[11:0]);
+    origin[1] += real'(region[23:12]);
+    origin[2] += real'(region[35:24]);
+    origin[TIE_FIRST[pair]] += real'(TIE_START_FIRST[index]);
+    origin[TIE_SECOND[pair]] += real'(TIE_START_SECOND[index]);
+    origin[TIE_FIXED[pair]] += real'(index);
+    direction[TIE_FIRST[pair]] = 1.0;
+    direction[TIE_SECOND[pair]] = 1.0;
+    ray = ray_through(origin[0], origin[1], origin[2], direction[0], direction[1], direction[2], 0.0, 0.0,
+                      real'(15 - ((TIE_START_FIRST[index] > TIE_START_SECOND[index]) ? TIE_START_FIRST[index]
+                                                                                       : TIE_START_SECOND[index])));
+    result = trace(ray);
+    if (result.hit || result.leaf_visits < 2)
+      fail($sformatf("axis ties: the tie ray gives %s after %0d steps in %0d leaves", describe_record(result.record),
+                     result.steps, result.leaf_visits));
+    return ray;
   endfunction
 
   // ray along a row of leaves, from x + 3.5 onwards
@@ -2783,6 +2890,22 @@ module vtu_tb;
                      slice, walk, second_after));
   endtask
 
+  // Axis ties in every lane
+  // Each slice gets eight rays for each pair of axes, all starting in the same
+  // patch leaf of the cold tie region. They wait for the same fills and are
+  // woken within a few cycles of each other, so they fill all lanes of the
+  // engine, and every lane decides ties on every pair of axes. The reference
+  // model checks each record.
+  task automatic check_axis_ties();
+    logic [207:0] rays [$];
+    for (int p = 0; p < TIE_PAIRS; p++)
+      for (int slice = 0; slice < 4; slice++)
+        for (int i = 0; i < TIE_RAYS; i++)
+          rays.push_back(tie_ray(p, i));
+    send_to_slice(rays, 0);
+    wait_idle("axis ties");
+  endtask
+
   task automatic run_latency();
     logic [207:0] first;
     logic [207:0] second;
@@ -2790,6 +2913,7 @@ module vtu_tb;
     logic [207:0] fourth;
     for (int i = 0; i < 4; i++)
       program_entry(i, 1'b1, 6'(i), latency_upper[i]);
+    program_entry(TIE_ENTRY, 1'b1, TIE_KEY, tie_upper);
     events_kept = 1'b1;
     fetch_latency_min = LATENCY_FETCH;
     fetch_latency_max = LATENCY_FETCH;
@@ -2891,6 +3015,12 @@ module vtu_tb;
     for (int slice = 0; slice < 4; slice++)
       check_step_rate(slice);
     events_kept = 1'b0;
+
+    // axis ties in every lane, with L1 slow again so that each patch's rays wait for one fill
+    fetch_latency_min = LATENCY_FETCH;
+    fetch_latency_max = LATENCY_FETCH;
+    note("latency: axis ties, eight rays for each pair of axes in every slice");
+    check_axis_ties();
     check_counters("latency");
   endtask
 
@@ -3152,6 +3282,8 @@ module vtu_tb;
     note($sformatf("workload: %0d steps in %0d cycles with %0d engines per slice", steps_end - steps_start,
                    cycles_end - cycles_start, engines));
     $display("FIGURE steps_per_engine_cycle %0.4f", figure);
+    if (figure < 1.0)
+      fail($sformatf("workload: %0.4f voxel tests per engine per cycle, below 1.0", figure));
     $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
     $display("FIGURE window_end_ns %0.1f", real'(window_end) * period_ns);
 
