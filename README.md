@@ -25,9 +25,9 @@ The design is **not signed off**. The slice's RTL changed after the last layouts
 | scan | every flop but the reset synchronizers on a chain, 8 chains per level, 40 ports | slice 8 chains of 1,909 flops (R13), top 8 of 1,019 or 1,020 (T17), 32 straight through to the slices | `make check-scan`, R13 and T17 |
 | restart and descent latencies | restart at most 7 cycles uncontended, plus one per contender; descent at most 8 | restart 7 (438 samples), descent 7 (306 samples); a restart that loses the same-cycle arbitration takes 11 (2 of 25 contended samples, pending) | `make check-latency` on the RTL of 075e22d, bench of 8c85727 |
 | static IR drop | 2.0% top, 0.5% slice | slice 0.29% VDD, 0.28% VSS (sign-off, R13); top 1.31% VDD, 1.61% VSS from the package's bumps, with each slice at the 44.6 mW of its own run (sign-off, T17; T12 and T16 read the same) | R13, T17 |
-| testbench | every run passes, all runs under 40 s | 10 of 10 runs pass, 26.4 s together on a loaded machine | signoff bench on e92b977 |
-| coverage | 90% of lines and branches | passes at both levels (slice 99.8% and 99.3%, top 99.9% and 99.5% on 6c9bdaa) | signoff coverage on e92b977 |
-| mutants | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | signoff mutants on 9e44181 (`runs/bench_latency_checks.rst`, B2) |
+| testbench | every run passes, all runs under 40 s | 10 of 10 runs pass, 30.4 to 34.2 s together on a loaded machine; the workload run fails below 1.0 | signoff bench on the RTL of 075e22d with the bench of 3caa055 |
+| coverage | 90% of lines and branches | passes at both levels (slice 99.8% and 99.3%, top 99.9% and 99.5%) | signoff coverage on fac4a86 (RTL of 075e22d), CI trial |
+| mutants | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 17 of 20; top 27 of 30 and 19 of 20 | signoff mutants on the RTL of 075e22d with the bench of 3caa055 |
 
 ## What is closed and what is open
 
@@ -41,7 +41,7 @@ Open:
 - flat timing (`signoff/pending`), last run on T17 with R13: hold missed at FF by 4.9 ps on 5 paths into a slice, and the top's side of 37 of 56 port groups missed its share's hold term, because the top's repair saw the slice's timing model rather than its budget; the budget model is the fix, not yet shown on a routed top;
 - release 1.0, which waits for both levels, flat timing and a `make signoff` run from a clean checkout (about 12 hours in sequence);
 - the restart that loses the same-cycle arbitration (`signoff/pending`, 11 cycles against 8, 2 of 25 contended samples on the RTL of 075e22d);
-- the mutants that survive: in the slice 3, 17 and 101 (no port change, or a record order that the specification leaves free), 97 and 102 (the ray store's port sharing, which no bound at the ports catches), at the top 21 and 95 (no port change), with the analysis in `runs/bench_latency_checks.rst`; on the present RTL the slice's 11 and 106 (the engine's lane choice, which changes only speed) and the top's 104.
+- the mutants that survive on the RTL of 075e22d: in the slice 11 (the engine's standby choice where that lane is not ready; a SAT miter of `vtu_dda_engine` against the mutant shows every output and next state equal, a proof that sign-off's own did not finish on the whole slice), 106 (which of two ready lanes walks first after a hit, with no change in rate, order or records at the ports) and 18, 29, 99 and 104 (the restart pipeline's `pipe_ready`), at the top 18, 20, 30 and 94, none analysed yet; the top's 104, an axis tie taken the wrong way in a third lane, is caught by the latency run's tie phase (commit 3caa055).
 
 Timing and power figures that touch the SRAMs rest on their typical-only views with a 10% derate, and the top's figures on the slice's abstract and timing model, so they are estimates.
 
