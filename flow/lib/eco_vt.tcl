@@ -22,8 +22,11 @@ read_constraints_on_tree
 # the routes stay as they are and no route follows. R12 met setup and missed
 # hold by 0.2 ps at FF on one scan path whose delay cells were already of the
 # slowest voltage, so the register that launches it is slowed instead, where
-# every path from it keeps setup slack.
-set hold_margin 2.0
+# every path from it keeps setup slack. The margin is 6 ps, since hold inside
+# a partition can read 4 to 6 ps worse in flat timing than in the partition
+# alone, and T17's flat timing read a path into a slice 4.9 ps worse at FF
+# than the slice's timing model did.
+set hold_margin 6.0
 set setup_needed 40.0
 set slower {SL L L R}
 set swapped 0
