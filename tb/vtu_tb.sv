@@ -14,6 +14,9 @@ module vtu_tb;
   // node fetch credits
   localparam int FETCH_ENTRIES = 8;
 
+  // slices, each with its own lower-node and leaf caches
+  localparam int SLICE_COUNT = 4;
+
   // cycles without progress before a wait is judged stuck
   localparam longint RAY_STALL_LIMIT = 4000;
   localparam longint AXI_STALL_LIMIT = 3000;
@@ -227,6 +230,9 @@ module vtu_tb;
   // first answer to each word since the root table and the caches were last cleared
   longint word_kept [logic [35:0]];
 
+  // requests for each word since the caches were last cleared
+  int word_fetches [logic [35:0]];
+
   // coverage of the traversal cases
   int tally_hits = 0;
   int tally_misses = 0;
@@ -381,6 +387,7 @@ module vtu_tb;
       root_node[i] = '0;
     end
     word_kept.delete();
+    word_fetches.delete();
   endfunction
 
   function automatic void check_core_reset();
@@ -653,6 +660,10 @@ module vtu_tb;
       node_requested[node] = cycle;
     fetches_total++;
     fetches_since_reset++;
+    if (word_fetches.exists(node))
+      word_fetches[node]++;
+    else
+      word_fetches[node] = 1;
     if (node - watch_node < watch_words)
       watch_hits++;
   endfunction
@@ -866,8 +877,10 @@ module vtu_tb;
   function automatic void finish_write();
     if (!write_aborted && write_response == OKAY && write_root_entry >= 0)
       apply_root_write(write_root_entry, write_root_field, write_data);
-    if (!write_aborted && write_response == OKAY && write_address == REG_CONTROL && (write_data & FLUSH) != 0)
+    if (!write_aborted && write_response == OKAY && write_address == REG_CONTROL && (write_data & FLUSH) != 0) begin
       word_kept.delete();
+      word_fetches.delete();
+    end
     if (!write_check)
       return;
     if (write_aborted)
@@ -3056,6 +3069,26 @@ module vtu_tb;
       fail($sformatf("%s: FETCHES %0d, L1 took %0d", what, fetches, fetches_since_reset));
   endtask
 
+  // Fetches of a scene in which no two nodes share a cache slot
+  // The top caches each upper node once and every slice caches each lower node
+  // and leaf once, so a word fetched more often was fetched for a node that its
+  // cache already held or was filling.
+  function automatic void check_fetch_once(string what, logic [35:0] upper);
+    int limit;
+    int over;
+    over = 0;
+    foreach (word_fetches[word]) begin
+      limit = (word - upper < 36'd64) ? 1 : SLICE_COUNT;
+      if (word_fetches[word] > limit) begin
+        over++;
+        if (over <= 4)
+          fail($sformatf("%s: word %09h was fetched %0d times, at most %0d without an eviction", what, word,
+                         word_fetches[word], limit));
+      end
+    end
+    note($sformatf("%s: %0d words fetched, %0d of them more often than their caches allow", what, word_fetches.size(), over));
+  endfunction
+
   // Hand-worked cases of the reference model
 
   function automatic logic [95:0] hit_record(logic [15:0] tag, longint t, longint x, longint y, longint z, logic [19:0] value);
@@ -3218,6 +3251,9 @@ module vtu_tb;
     check_counters("traversal leaf aliases");
   endtask
 
+  // fetches that fill the upper node once and every slice's caches with the block once
+  localparam int FILL_ONCE_FETCHES = 64 + SLICE_COUNT * (8 + 5 * 64);
+
   task automatic run_workload();
     int total;
     int group_size;
@@ -3292,7 +3328,11 @@ module vtu_tb;
     note($sformatf("workload: longest stay in the tile %0d cycles (tag %0d), bound %0d", longest_stay, longest_stay_tag,
                    STAY_BOUND));
     check_counters("workload");
-    note($sformatf("workload: L1 took %0d fetches; filling every slice once takes %0d", fetches_since_reset, 64 + 4 * (8 + 5 * 64)));
+    note($sformatf("workload: L1 took %0d fetches; filling every slice once takes %0d", fetches_since_reset, FILL_ONCE_FETCHES));
+    if (fetches_since_reset > FILL_ONCE_FETCHES)
+      fail($sformatf("workload: %0d fetches, but no node of the block can be evicted, so filling every slice once takes %0d",
+                     fetches_since_reset, FILL_ONCE_FETCHES));
+    check_fetch_once("workload", upper_main);
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -3316,7 +3356,6 @@ module vtu_tb;
   localparam int FEED_HIGH = 200;
   localparam int WINDOW_END_WAITING = 50;
   localparam real EXIT_SHARE = 0.97;
-  localparam int FILL_ONCE_FETCHES = 64 + 4 * (8 + 5 * 64);
   bit feeding = 1'b0;
 
   // ray from o along d, ended by its t maximum at EXIT_SHARE of its way to the block's boundary
@@ -3471,6 +3510,7 @@ module vtu_tb;
     if (fetches_since_reset > FILL_ONCE_FETCHES)
       fail($sformatf("%s: %0d fetches, but no node of the block can be evicted, so filling every slice once takes %0d", name,
                      fetches_since_reset, FILL_ONCE_FETCHES));
+    check_fetch_once(name, upper_main);
     note($sformatf("%s: %0d rays, %0d hits", name, rays_accepted, tally_hits));
     $display("FIGURE tests_per_ray %0.2f", real'(tally_steps) / real'(rays_accepted));
     $display("FIGURE leaf_visits_per_ray %0.2f", real'(tally_visits) / real'(rays_accepted));
