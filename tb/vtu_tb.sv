@@ -256,6 +256,8 @@ module vtu_tb;
   // hit port
   int hit_ready_percent = 100;
   int hit_stall = 0;
+  int hit_hold_low = 0;
+  int hit_hold_high = 0;
   bit hit_held = 1'b0;
   logic [95:0] hit_held_data = '0;
 
@@ -630,6 +632,8 @@ module vtu_tb;
     if (core_judging && rst_n && hit_held && !(hit_valid && hit_data == hit_held_data))
       fail("a hit record was dropped or changed before its transfer");
     hit_ready = ready_pattern(hit_ready_percent, hit_stall);
+    if (hit_hold_low > 0 && cycle % longint'(hit_hold_low + hit_hold_high) < longint'(hit_hold_low))
+      hit_ready = 1'b0;
     hit_held = core_judging && rst_n && hit_valid && !hit_ready;
     hit_held_data = hit_data;
     if (core_judging && hit_valid && hit_ready)
@@ -3254,13 +3258,30 @@ module vtu_tb;
   // fetches that fill the upper node once and every slice's caches with the block once
   localparam int FILL_ONCE_FETCHES = 64 + SLICE_COUNT * (8 + 5 * 64);
 
-  task automatic run_workload();
-    int total;
-    int group_size;
+  // Queue a group of 8 neighbouring rays on a long walk inside the block
+  function automatic void queue_block_group();
     real d [3];
     real o [3];
     real exit_time;
     real jitter;
+    for (int a = 0; a < 3; a++) begin
+      d[a] = (pick(0, 1) == 0) ? 0.3 + 0.7 * uniform() : -(0.3 + 0.7 * uniform());
+      o[a] = (d[a] > 0.0) ? 64.5 + 6.0 * uniform() : 95.5 - 6.0 * uniform();
+    end
+    exit_time = 1.0e9;
+    for (int a = 0; a < 3; a++)
+      if (((d[a] > 0.0) ? (95.9 - o[a]) / d[a] : (64.1 - o[a]) / d[a]) < exit_time)
+        exit_time = (d[a] > 0.0) ? (95.9 - o[a]) / d[a] : (64.1 - o[a]) / d[a];
+    for (int i = 0; i < DISPATCH_GROUP; i++) begin
+      jitter = uniform() - 0.5;
+      ray_queue.push_back(make_ray(fixed_origin(o[0] + jitter), fixed_origin(o[1] + 0.7 * jitter), fixed_origin(o[2] - jitter),
+                                   fixed_inverse(d[0]), fixed_inverse(d[1]), fixed_inverse(d[2]), 0,
+                                   fixed_time(exit_time - 1.0)));
+    end
+  endfunction
+
+  task automatic run_workload();
+    int total;
     logic [47:0] cycles_start;
     logic [47:0] steps_start;
     logic [47:0] cycles_end;
@@ -3276,23 +3297,8 @@ module vtu_tb;
     stay_judged = 1'b1;
 
     // groups of 8 neighbouring rays on long walks inside the block
-    group_size = 8;
-    for (int g = 0; g < total / group_size; g++) begin
-      for (int a = 0; a < 3; a++) begin
-        d[a] = (pick(0, 1) == 0) ? 0.3 + 0.7 * uniform() : -(0.3 + 0.7 * uniform());
-        o[a] = (d[a] > 0.0) ? 64.5 + 6.0 * uniform() : 95.5 - 6.0 * uniform();
-      end
-      exit_time = 1.0e9;
-      for (int a = 0; a < 3; a++)
-        if (((d[a] > 0.0) ? (95.9 - o[a]) / d[a] : (64.1 - o[a]) / d[a]) < exit_time)
-          exit_time = (d[a] > 0.0) ? (95.9 - o[a]) / d[a] : (64.1 - o[a]) / d[a];
-      for (int i = 0; i < group_size; i++) begin
-        jitter = uniform() - 0.5;
-        ray_queue.push_back(make_ray(fixed_origin(o[0] + jitter), fixed_origin(o[1] + 0.7 * jitter), fixed_origin(o[2] - jitter),
-                                     fixed_inverse(d[0]), fixed_inverse(d[1]), fixed_inverse(d[2]), 0,
-                                     fixed_time(exit_time - 1.0)));
-      end
-    end
+    for (int g = 0; g < total / DISPATCH_GROUP; g++)
+      queue_block_group();
     note($sformatf("workload: %0d rays queued", ray_queue.size()));
 
     // first snapshot once every slice has rays to spare
@@ -3522,6 +3528,11 @@ module vtu_tb;
       fail($sformatf("%s: %0d rays accepted, %0d sent", name, rays_accepted, WARM_RAYS + FILL_RAYS + stream));
   endtask
 
+  // long stalls of the hit port
+  localparam int HIT_HOLD_LOW = 300;
+  localparam int HIT_HOLD_HIGH = 100;
+  localparam int HIT_HOLD_GROUPS = 32;
+
   task automatic run_backpressure();
     int total;
     bit done;
@@ -3579,6 +3590,25 @@ module vtu_tb;
     fetch_ready_percent = 100;
     wait_idle("backpressure");
     check_counters("backpressure");
+
+    // Move to the block scene, with root entry 0 alone valid
+    response_percent = 100;
+    ray_gap_percent = 0;
+    build_block_scene(12'h111, {12'd64, 12'd64, 12'd64}, 6);
+    for (int i = 0; i < 16; i++)
+      program_entry(i, i == 0, 6'd0, (i == 0) ? upper_main : 36'd0);
+
+    // Hold hit_ready low for long stretches, so that every slice's record path fills while all its lanes finish rays
+    hit_hold_low = HIT_HOLD_LOW;
+    hit_hold_high = HIT_HOLD_HIGH;
+    for (int g = 0; g < HIT_HOLD_GROUPS; g++)
+      queue_block_group();
+    note($sformatf("backpressure: %0d rays through the block with hit_ready low for %0d cycles in every %0d", ray_queue.size(),
+                   HIT_HOLD_LOW, HIT_HOLD_LOW + HIT_HOLD_HIGH));
+    drain("backpressure with long hit stalls");
+    hit_hold_low = 0;
+    wait_idle("backpressure with long hit stalls");
+    check_counters("backpressure with long hit stalls");
   endtask
 
   // outcome of an access that a reset may have cut
