@@ -27,7 +27,7 @@ The design is **not signed off**. The slice's RTL changed after the last layouts
 | static IR drop | 2.0% top, 0.5% slice | slice 0.29% VDD, 0.28% VSS (sign-off, R13); top 1.31% VDD, 1.61% VSS from the package's bumps, with each slice at the 44.6 mW of its own run (sign-off, T17; T12 and T16 read the same) | R13, T17 |
 | testbench | every run passes, all runs under 40 s | 10 of 10 runs pass, 30.4 to 34.2 s together on a loaded machine; the workload run fails below 1.0 | signoff bench on the RTL of 075e22d with the bench of 3caa055 |
 | coverage | 90% of lines and branches | passes at both levels (slice 99.8% and 99.3%, top 99.9% and 99.5%) | signoff coverage on fac4a86 (RTL of 075e22d), CI trial |
-| mutants | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 17 of 20; top 27 of 30 and 19 of 20 | signoff mutants on the RTL of 075e22d with the bench of 3caa055 |
+| mutants | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | signoff mutants on the RTL of 075e22d with the bench of 599d3cc |
 
 ## What is closed and what is open
 
@@ -41,7 +41,7 @@ Open:
 - flat timing (`signoff/pending`), last run on T17 with R13: hold missed at FF by 4.9 ps on 5 paths into a slice, and the top's side of 37 of 56 port groups missed its share's hold term, because the top's repair saw the slice's timing model rather than its budget; the budget model is the fix, not yet shown on a routed top;
 - release 1.0, which waits for both levels, flat timing and a `make signoff` run from a clean checkout (about 12 hours in sequence);
 - the restart that loses the same-cycle arbitration (`signoff/pending`, 11 cycles against 8, 2 of 25 contended samples on the RTL of 075e22d);
-- the mutants that survive on the RTL of 075e22d: in the slice 11 (the engine's standby choice where that lane is not ready; a SAT miter of `vtu_dda_engine` against the mutant shows every output and next state equal, a proof that sign-off's own did not finish on the whole slice), 106 (which of two ready lanes walks first after a hit, with no change in rate, order or records at the ports) and 18, 29, 99 and 104 (the restart pipeline's `pipe_ready`), at the top 18, 20, 30 and 94, none analysed yet; the top's 104, an axis tie taken the wrong way in a third lane, is caught by the latency run's tie phase (commit 3caa055).
+- the mutants that survive on the RTL of 075e22d with the bench of 599d3cc. In the slice: 11 (the engine's standby choice where that lane is not ready; a SAT miter of `vtu_dda_engine` against the mutant shows every output and next state equal, a proof that sign-off's own did not finish on the whole slice), 106 (which of two ready lanes walks first after a hit), 18 (the order of records that meet at the record stage, which the interface specification leaves free), 29 (a second wake of a ray that holds its slot, which the hold itself prevents), and 99 and 104 (the ray store's read order and the restart pipeline's `pipe_ready`, which change only timing: the workload figure reads 1.1380 and 1.1373 against 1.1389, with the same records and counts). At the top: 18 (the SW slice's lower-cache hash bit, which moves every slot alike at lookup, allocation and fill, so hits, evictions and fetches stay the same) and 94 (the register block's read address taken every edge, while the read data is loaded only from the word taken at the handshake). None of these changes what the specification fixes at the ports, so no test can catch them; slice 18, 99 and 104 would need a bound on record-stage wait or store arbitration that the specification does not state. The top's 20 (a leaf tag never written in one slot of `u_slice_ne`) is caught by the per-word fetch limit of the workload runs (commit 19bfa5d), its 30 (a record-stage grant that clears lane 2 unloaded) by the backpressure run's stalled cached stream (commit 599d3cc, a catch that depends on lane 2 being picked during a stall), and its 104 by the latency run's tie phase (commit 3caa055).
 
 Timing and power figures that touch the SRAMs rest on their typical-only views with a 10% derate, and the top's figures on the slice's abstract and timing model, so they are estimates.
 
