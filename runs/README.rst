@@ -579,13 +579,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - R14
      - ``vtu_slice``
      - 075e22d (one setup unit and three lanes per engine), flow 075e22d
-     - synthesis, placement, clock tree and global route; the detailed route was stopped in its first pass
-     - +4.7 after placement, -41.0 after the clock stage, +7.7 after the global route
-     - 0 after the global route
-     - not run
+     - synthesis, placement, clock tree, global route, detailed route and the first ECO round (eco_route not yet run)
+     - +4.7 after placement, -41.0 after the clock stage, +7.7 after the global route, -348.5 on the routed extraction, -1.5 estimated after the first ECO round
+     - 0 after the global route, -33,035 on the routed extraction
+     - +8.7 at FF estimated after the first ECO round
      - 0
-     - not run
-     - 76,762 (synthesis), 103,114 after the global route
+     - 0 after the detailed route (8 passes, 3 h 5 min)
+     - 76,762 (synthesis), 103,114 after the global route, 104,819 after the first ECO round
      - 
      - `slice_route_r14.rst`_
    * - T18 trial

@@ -62,7 +62,58 @@ The global route has no overflow, with 39.6% of the resources used and M2 at 61.
 
 .. image:: images/vtu_slice_global_route_r14.png
 
-The route stage's own global route read WNS -338.1 ps before the detailed route (``route_global``), as T16's route stage read worse than its global-route stage. The detailed route was stopped 20 minutes in, at 30% of its first pass with 10,298 violations and 24.5 GB, because it could not end before this record's commit landed. The next run restarts from the saved global route. The stages after it (the ECO rounds, ``eco_vt``, final, GDS), the slice's whole sign-off run and its views from the final database have not been run on this RTL.
+The detailed route
+------------------
+
+The route stage restarted from the saved global route in the next session, with the flow of commit cc06ac8 (no flow file changed since 075e22d), at 8 threads. Its own global route, fresh on the repaired netlist, read WNS -338.1 ps before the detailed route (``route_global``), with no overflow and 40.5% of the resources. The detailed route then ended clean after 3 hours 5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+   * - 0
+     - 43,804
+   * - 1
+     - 6,776
+   * - 2
+     - 5,333
+   * - 3
+     - 187
+   * - 4
+     - 7
+   * - 5 to 8
+     - 4, 3, 3, 0
+
+::
+
+   [INFO DRT-0267] cpu time = 23:18:52, elapsed time = 03:04:46, memory = 32290.26 (MB), peak = 35880.88 (MB)
+   flow: detailed routing left 0 violations
+   flow: openroad vtu_slice/route.tcl peak 35.04 GB in 11675 s
+
+Passes 0 to 2 took 45 to 60 minutes each, most of their violations end-of-line keep-outs on M2 (1,932 of 5,333 after pass 2). The routed wires total 882,923 um with 1,191,796 vias.
+
+The routed extraction reads about what the route stage's global route read, not what the global-route stage read:
+
+::
+
+   flow: eco_before: WNS -348.5 ps, TNS -33035.3 ps, SLVT 0 of 103114 cells
+
+The worst paths cross the slice on long buffered nets. On ``claim_slot[1]_reg`` to ``claim_owner_ready_reg`` the net from ``place13671`` (BUFx5) to ``place13670``, 160 um to the east, carries 31.1 fF on the global-route stage's route and 51 fF once routed, and its load sees 730.9 ps of slew. The global-route stage times the nets that its own repair changed on the placement's estimate, and the route stage routes every net again on a netlist 3,740 cells larger, so the long nets that the new route lengthens are first seen in the extraction. The ECO rounds exist for this, as in R13.
+
+The first ECO round
+-------------------
+
+The round (``flow/vtu_slice/eco.tcl``, 627 s, 4.3 GB) split 82 clock nets whose sinks saw more than 60 ps of slew, repaired 117 slew and 4 capacitance misses with 80 buffers, and took setup from -348.5 ps at 857 endpoints to -1.5 ps at one endpoint on the extraction and the placement estimate of new nets, by 267 threshold-voltage swaps, 29 upsizes, 26 pin swaps and 4 clones. Hold repair placed 921 buffers for 1,008 endpoints at FF and left +8.7 ps, and one delay cell went to the register input that was still below 10 ps:
+
+::
+
+   final |       0 |     296 |        0 |      4 |    26 |    +0.0% |   -1.484 |    -2495.6 |       -1.5 |      1 | leaf_equal_reg/D
+   final |       0 |     921 |            0 |    +0.5% |   8.726 |   0.000 | fill_in_valid_reg/D
+   flow: eco: 3889 nets changed
+   flow: eco: wires of 99792 nets removed
+
+As the round's script says, it takes every signal wire off and leaves the level to be routed anew on the new global route, so ``eco_route`` is a whole detailed route of about three hours. It was not started in this session, since it could not end before the session's landing. The next run starts from ``eco.odb``.
 
 Top, T18 trial on R14's clock-stage views
 -----------------------------------------
@@ -105,5 +156,5 @@ So the budget model asks little of the boundary at this stage: the clock stage h
 What was not run
 ----------------
 
-- The slice's detailed route and every later stage, its sign-off run, and the project's own checks on the new slice.
+- The slice's ``eco_route`` and every later stage (``eco2``, ``eco2_route``, ``eco_vt``, final, GDS), its sign-off run, its views from the final database, and the project's own checks on the new slice.
 - The top's route and every later stage on R14's final views, its sign-off run, and flat timing of the pair.

@@ -36,7 +36,7 @@ Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGIN
 On the RTL before commit 6ad95f0 both levels went through the flow to GDS and each passed its own whole sign-off run: the slice of R13 (`runs/slice_eco2_r12.rst`) and the top of T17 on R13's views (`runs/top_route_t17.rst`), with the project's own checks passing on both but for the latency check's listed miss, and the hand-off views of T17 and R13 passing their own check (13 parts). Those layouts do not hold the present slice RTL. Its flow, with the ECO rounds that brought R13 and T17 to sign-off, is unchanged, except that the top's repair now times the slice by its budget model.
 
 Open:
-- the slice on the present RTL (R14): synthesis, placement, clock tree and global route are done (+7.7 ps, no overflow); the detailed route, the ECO rounds, GDS, its whole sign-off run and its views are not (`runs/slice_route_r14.rst`);
+- the slice on the present RTL (R14): synthesis, placement, clock tree, global route (+7.7 ps, no overflow), the detailed route (clean after 8 passes, -348.5 ps on its extraction, on long nets that the route lengthened) and the first ECO round (-1.5 ps and +8.7 ps of hold at FF by estimate) are done; the round's route of every net (`eco_route`, about three hours), the second round, `eco_vt`, GDS, its whole sign-off run and its views are not (`runs/slice_route_r14.rst`);
 - the top on R14's final views (T18): a trial to its global route on R14's clock-stage views read -74.5 ps with the budget model, which asked only 53 slice inputs for up to 5 ps more hold at FF on placement wires; the route and later stages, its sign-off run and flat timing of the pair are not done;
 - flat timing (`signoff/pending`), last run on T17 with R13: hold missed at FF by 4.9 ps on 5 paths into a slice, and the top's side of 37 of 56 port groups missed its share's hold term, because the top's repair saw the slice's timing model rather than its budget; the budget model is the fix, not yet shown on a routed top;
 - release 1.0, which waits for both levels, flat timing and a `make signoff` run from a clean checkout (about 12 hours in sequence);
