@@ -93,7 +93,7 @@ $(BUILD)/vtu/global_route.inputs: $(BUILD)/vtu/clock.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/global_route.tcl flow/lib/eco.tcl)
 
 $(BUILD)/vtu/route.inputs: $(BUILD)/vtu/global_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/route.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/vtu/route.tcl)
 
 $(BUILD)/vtu/eco.inputs: $(BUILD)/vtu/route.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco.tcl flow/vtu/eco.tcl)
