@@ -153,6 +153,28 @@ The route had no overflow (18.1% of the resources). Its hold repair keeps 10 ps 
 
 So the budget model asks little of the boundary at this stage: the clock stage had already balanced the top's boundary registers to the slices' reference, and only one slice's fill ports fall short, by 5 ps. The top's own hold misses are the classes that its later ECO rounds mend.
 
+The trial's route stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the slice's ``eco_route`` left for the next session, the machine was free for the top's route stage on the same trial database (``SLICE_VIEW_STAGE=clock``). Its first attempt stopped after its fresh global route, which the route stage makes on the netlist that the global-route stage's repair left:
+
+::
+
+   M2             1053805        197066           18.70%             3 /  0 /  5
+   Total          5931644       1159597           19.55%             8 /  5 / 23
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The 23 overflows lie in 9 gcells, at the south-east corner of ``u_slice_nw`` (a gcell with no capacity left beside the abstract, 13 nets of the hit and ray corridors on it) and at the pins of the upper-cache SRAMs ``g_bank[0]`` and ``g_bank[2]``. The global-route stage had none. The top now has a route stage of its own (``flow/vtu/route.tcl``, commit 4415dc4) that allows the fresh route up to 100 overflows, which the detailed router clears, and stops on more. The slice keeps ``flow/lib/route.tcl``, whose bytes its route stamp hashes, so the two scripts share their detailed-route part as a copy.
+
+The second attempt, at 12 threads, passed its global route (22 overflows counted in the congestion report) and read:
+
+::
+
+   flow: route_global: 22 overflows in build/vtu/route_congestion.rpt
+   flow: route_global: WNS -1140.0 ps, TNS -93426.4 ps, SLVT 0 of 49155 cells
+
+The worst paths are T16's class again: node fetch's miss counter and read pointer reach the tracked-request and fill registers through ``place5652`` (BUFx6f), which drives 58 loads. The global-route stage timed that net on the placement's estimate, 28.1 fF of wire, because its repair had changed it, and the fresh route gives it about 84 fF (1,483.6 ps of slew at its far load). T16's route stage read the same class, and its routed extraction came out at -144.4 ps. The global-route stage's figure therefore does not show the top's timing after its route, and the top's ECO rounds on the routed extraction carry the repair, as in T16 and T17.
+
 What was not run
 ----------------
 
