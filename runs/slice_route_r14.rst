@@ -175,8 +175,10 @@ The second attempt, at 12 threads, passed its global route (22 overflows counted
 
 The worst paths are T16's class again: node fetch's miss counter and read pointer reach the tracked-request and fill registers through ``place5652`` (BUFx6f), which drives 58 loads. The global-route stage timed that net on the placement's estimate, 28.1 fF of wire, because its repair had changed it, and the fresh route gives it about 84 fF (1,483.6 ps of slew at its far load). T16's route stage read the same class, and its routed extraction came out at -144.4 ps. The global-route stage's figure therefore does not show the top's timing after its route, and the top's ECO rounds on the routed extraction carry the repair, as in T16 and T17.
 
+The detailed route went from 17,479 violations after its first pass to 3,484, 2,689, 193, 66, 41 and 41 after the next six, in 1 hour 45 minutes at 12 threads, with a peak of 26.0 GB. It was stopped there, with 41 violations left, so that this record could land. No routed database or extraction of the trial exists.
+
 What was not run
 ----------------
 
 - The slice's ``eco_route`` and every later stage (``eco2``, ``eco2_route``, ``eco_vt``, final, GDS), its sign-off run, its views from the final database, and the project's own checks on the new slice.
-- The top's route and every later stage on R14's final views, its sign-off run, and flat timing of the pair.
+- The top's route to its end and every later stage on R14's final views, its sign-off run, and flat timing of the pair.

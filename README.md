@@ -37,7 +37,7 @@ On the RTL before commit 6ad95f0 both levels went through the flow to GDS and ea
 
 Open:
 - the slice on the present RTL (R14): synthesis, placement, clock tree, global route (+7.7 ps, no overflow), the detailed route (clean after 8 passes, -348.5 ps on its extraction, on long nets that the route lengthened) and the first ECO round (-1.5 ps and +8.7 ps of hold at FF by estimate) are done; the round's route of every net (`eco_route`, about three hours), the second round, `eco_vt`, GDS, its whole sign-off run and its views are not (`runs/slice_route_r14.rst`);
-- the top on R14's final views (T18): a trial to its global route on R14's clock-stage views read -74.5 ps with the budget model, which asked only 53 slice inputs for up to 5 ps more hold at FF on placement wires. The trial's route stage first stopped on 23 global-route overflows at a slice corner and SRAM pins, so the top now has a route stage of its own that leaves up to 100 to the detailed router (its stop above 100 has not yet been seen to act); its fresh global route then read -1,140.0 ps, on a 58-load net that the global-route stage had timed on the placement's estimate, T16's class, which the ECO rounds mend on the routed extraction. The route and later stages on R14's final views, the sign-off run and flat timing of the pair are not done;
+- the top on R14's final views (T18): a trial to its global route on R14's clock-stage views read -74.5 ps with the budget model, which asked only 53 slice inputs for up to 5 ps more hold at FF on placement wires. The trial's route stage first stopped on 23 global-route overflows at a slice corner and SRAM pins, so the top now has a route stage of its own that leaves up to 100 to the detailed router (its stop above 100 has not yet been seen to act); its fresh global route then read -1,140.0 ps, on a 58-load net that the global-route stage had timed on the placement's estimate, T16's class, which the ECO rounds mend on the routed extraction. Its detailed route was stopped after 7 passes with 41 violations left. The route and later stages on R14's final views, the sign-off run and flat timing of the pair are not done;
 - flat timing (`signoff/pending`), last run on T17 with R13: hold missed at FF by 4.9 ps on 5 paths into a slice, and the top's side of 37 of 56 port groups missed its share's hold term, because the top's repair saw the slice's timing model rather than its budget; the budget model is the fix, not yet shown on a routed top;
 - `flow/vtu/route.tcl` repeats the detailed-route part of `flow/lib/route.tcl`, and `flow/lib/eco_measured.tcl` the repair procedure of `flow/lib/eco.tcl`, because the slice's stage stamps hash the library files' bytes and a change there would send R14 back to its route; they are to be joined when the slice is next laid out from its start;
 - release 1.0, which waits for both levels, flat timing and a `make signoff` run from a clean checkout (about 12 hours in sequence);
