@@ -30,7 +30,7 @@ check-views: OPENROAD = $(OPENROAD_SESSION)
 FLOW_LIB := flow/lib/asap7.tcl flow/lib/flow.tcl flow/lib/scan.tcl
 SHOW := { grep --line-buffered -E '^(flow|scan|synth|check_floorplan|test):|ERROR|Error' || true; }
 
-.PHONY: synth floorplan pdn place clock global_route route eco eco_route eco2 eco2_route eco_vt final gds global_place image check-sdc check-floorplan test-check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn place clock global_route route eco eco_route eco2 eco2_route eco3 eco3_route eco_vt final gds global_place image check-sdc check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # Stages of one level
 synth: $(OUT)/synth.v
@@ -44,6 +44,8 @@ eco: $(OUT)/eco.odb
 eco_route: $(OUT)/eco_route.odb
 eco2: $(OUT)/eco2.odb
 eco2_route: $(OUT)/eco2_route.odb
+eco3: $(OUT)/eco3.odb
+eco3_route: $(OUT)/eco3_route.odb
 eco_vt: $(OUT)/eco_vt.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
@@ -99,8 +101,14 @@ $(BUILD)/%/eco2.inputs: $(BUILD)/%/eco_route.odb FORCE
 $(BUILD)/%/eco2_route.inputs: $(BUILD)/%/eco2.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl $(wildcard flow/$*/eco2_stop_pins.tcl) flow/$*/setup.tcl constraints/$*/func.sdc)
 
-$(BUILD)/%/eco_vt.inputs: $(BUILD)/%/eco2_route.odb FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/lib/eco_vt.tcl flow/lib/extract.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
+$(BUILD)/%/eco3.inputs: $(BUILD)/%/eco2_route.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/lib/eco3.tcl flow/lib/extract.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
+
+$(BUILD)/%/eco3_route.inputs: $(BUILD)/%/eco3.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/eco3_route.tcl flow/lib/eco3_detail.tcl $(wildcard flow/$*/eco3_stop_pins.tcl) flow/$*/setup.tcl constraints/$*/func.sdc)
+
+$(BUILD)/%/eco_vt.inputs: $(BUILD)/%/eco3_route.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/eco_vt.tcl flow/lib/eco_measured.tcl flow/lib/extract.tcl flow/$*/setup.tcl constraints/$*/func.sdc)
 
 $(BUILD)/%/final.inputs: $(BUILD)/%/eco_vt.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/final.tcl flow/$*/setup.tcl constraints/$*/func.sdc)

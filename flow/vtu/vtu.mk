@@ -108,13 +108,13 @@ $(BUILD)/vtu/eco2_route.inputs: $(BUILD)/vtu/eco2.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco2_route.tcl flow/lib/eco2_detail.tcl)
 
 $(BUILD)/vtu/eco3.inputs: $(BUILD)/vtu/eco2_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/vtu/eco3.tcl flow/lib/extract.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco.tcl flow/lib/eco_measured.tcl flow/lib/eco3.tcl flow/lib/extract.tcl)
 
 $(BUILD)/vtu/eco3_route.inputs: $(BUILD)/vtu/eco3.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/vtu/eco3_route.tcl flow/vtu/eco3_detail.tcl $(wildcard flow/vtu/eco3_stop_pins.tcl))
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco3_route.tcl flow/lib/eco3_detail.tcl $(wildcard flow/vtu/eco3_stop_pins.tcl))
 
 $(BUILD)/vtu/eco_vt.inputs: $(BUILD)/vtu/eco3_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/vtu/eco_vt.tcl flow/lib/eco_measured.tcl flow/lib/extract.tcl)
+	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) $(SLICE_BUDGET_LIBS) flow/lib/eco_vt.tcl flow/lib/eco_measured.tcl flow/lib/extract.tcl)
 
 $(BUILD)/vtu/final.inputs: $(BUILD)/vtu/eco_vt.odb FORCE
 	$(call stamp,$< $(TOP_FLOW) $(SLICE_LIBS) flow/lib/final.tcl)

@@ -1,7 +1,7 @@
 # Detailed route of the third ECO's changes, one attempt
 
-# This is the library's eco2_detail.tcl for the top's third round, kept apart
-# for the same reason as eco3_route.tcl.
+# This is eco2_detail.tcl for the third round, kept apart for the same reason
+# as eco3_route.tcl.
 
 source flow/lib/flow.tcl
 open_stage eco3

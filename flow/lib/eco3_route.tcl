@@ -1,8 +1,8 @@
 # Detailed routing after the third timing ECO
 
-# This is the library's route of the second round (eco2_route.tcl) for the
-# top's third round. The library's file names its round, and the signed
-# slice's stamps hash it, so the two join at the slice's next rebuild.
+# This is the second round's route (eco2_route.tcl) for the third round. Each
+# file names its round, and R14's stamps hash eco2_route.tcl, so the two join
+# at the slice's next rebuild from its start.
 
 source flow/lib/flow.tcl
 
@@ -53,7 +53,7 @@ if {$count == 0} {
     puts "flow: eco3: routing [expr {$every ? "every net" : "the changed nets"}], log in $log"
     set failed [catch {
       exec env EVERY_NET=$every ROUTED=$routed STOPS=$stops \
-        openroad -exit -no_splash -threads $::env(THREADS) flow/vtu/eco3_detail.tcl >$log 2>@1
+        openroad -exit -no_splash -threads $::env(THREADS) flow/lib/eco3_detail.tcl >$log 2>@1
     }]
     set channel [open $log]
     set text [read $channel]

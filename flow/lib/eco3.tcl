@@ -1,4 +1,4 @@
-# Top third timing ECO, on the routed level
+# Third timing ECO, on the routed level
 
 source flow/lib/flow.tcl
 source flow/lib/eco.tcl
