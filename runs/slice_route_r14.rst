@@ -167,7 +167,66 @@ The first attempt stopped in its first pass after 10 minutes, the second in its 
    [ERROR DRT-1231] Pin u_leaf_cache.g_slot\[55\].value_entry\[0\]_reg/SE does not have access point
    flow: eco2: routing every net, log in build/vtu_slice/eco2_route_every.log
 
-After three stopped attempts the stage routes every net on its guides, about as long as ``eco_route`` (2 hours 25 minutes). That route was started as this session's runs ended and has no result, so ``eco2_route`` and the stages after it (``eco_vt``, final, GDS) have none yet. The four pins are named in ``flow/vtu_slice/eco2_stop_pins.tcl``, so that any rebuild starts with them. The stage keeps its stops with the checksum of ``eco2.odb``, so the next run on this database goes straight to the route of every net. The stop-pin lists of R13 and T17 name pins of those layouts only and are kept in ``flow/retired/`` (commit d841bfe).
+After three stopped attempts the stage routes every net on its guides. The four pins are named in ``flow/vtu_slice/eco2_stop_pins.tcl``, so that any rebuild starts with them. The stage keeps its stops with the checksum of ``eco2.odb``, so the next run on this database went straight to the route of every net. The stop-pin lists of R13 and T17 name pins of those layouts only and are kept in ``flow/retired/`` (commit d841bfe).
+
+The route of every net and the third round
+------------------------------------------
+
+The route of every net ran in the next session (flow of commit c831dc0, 8 threads) and was clean after 8 passes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 44771.
+   [INFO DRT-0199]   Number of violations = 7165.
+   [INFO DRT-0199]   Number of violations = 5314.
+   [INFO DRT-0199]   Number of violations = 164.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   flow: openroad vtu_slice/eco2_route.tcl peak 33.49 GB in 8709 s
+
+Its extraction took back what the round had estimated (+10.9 ps of setup, +10.0 ps of hold at FF), as R10's route of every net did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second round's estimate
+     - after the route of every net
+   * - setup at SS
+     - +10.9 ps
+     - -27.7 ps, TNS -209.3 ps, 27 endpoints below 2 ps
+   * - hold at FF
+     - +10.0 ps
+     - -13.7 ps, 4 endpoints below 0 ps, 37 below 6 ps
+
+The worst setup path runs from ``arrive_valid_reg`` to ``u_ray_store.next_free[2]_reg``, its last two gates driving 26.0 and 17.3 fF of wire with 135 ps of slew, and its launch clock arrives 125 ps after the capture clock. 24 of the 27 endpoints are the miss unit's ``lower_match`` registers. The hold misses are at scan inputs of leaf-tag registers in slots 56 and 50 and at two write-data pins of the leaf-mask SRAMs. Slot 56's capture clock reaches its registers through ``eco_clkbuf_14923757``, a buffer that the second round placed beside its sinks, whose input wire takes 80.9 ps at FF, so its registers are clocked about 55 ps after slot 53's, which launch into them through one HB2xp67 of the slowest voltage:
+
+::
+
+   2   35.6    9.8   17.0  316.4 ^ clkbuf_2_1__f_u_leaf_cache.g_slot[56].u_tag_gate.clk_gated/Y (BUFx12_ASAP7_75t_L)
+   4   18.5   22.3   80.9  397.3 ^ eco_clkbuf_14923757/Y (BUFx8_ASAP7_75t_L)
+                           -13.7   slack (VIOLATED)
+
+``eco_vt`` then stopped in the timer after its first swap (signal 6 in ``sta::Properties::getProperty`` on a ``PathEnd``), because the library's stage walked the paths it had found before the swap. The top's copy of the stage had met and mended this on T16. A threshold voltage alone cannot give 14 ps of hold on a path of one flop and one delay cell, so the slice now runs the top's third round as well (commit a4f67f4): ``flow/lib/eco3.tcl`` resizes the cells of each short hold path on the extraction, moves repeaters to the middle of long routed wires and routes only the changed nets, and the one ``eco_vt`` of both levels speeds up failing setup paths by a faster voltage before it mends hold by a slower one. The round resized 5 cells and moved 5 repeaters:
+
+::
+
+   flow: eco: hold25310 HB2xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_R for u_leaf_cache.g_slot[56].tag_entry[24]_reg/SI, hold 7.1 ps, setup 956.4 ps
+   flow: eco: hold21400 HB2xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L for u_leaf_cache.g_slot[56].tag_entry[8]_reg/SI, hold 6.0 ps, setup 966.9 ps
+   flow: eco: place10604 BUFx2_ASAP7_75t_R to HB1xp67_ASAP7_75t_SL for u_leaf_cache.u_high.u_macro/wd_in[149], hold 9.6 ps, setup 358.5 ps
+   flow: eco3_resized: hold WNS 1.1 ps
+   flow: eco: 5 repeaters moved and 1 added at the middle of their input wires
+   flow: eco: 19 nets changed
+
+Its report after the moves (``eco3_changed``, -1,527.4 ps) times the moved repeaters' nets on their old extracted wires, so it says nothing of the result, which ``eco_vt`` extracts anew.
+
+The route of the 19 changed nets stopped in its first pass with DRT-1231 at a pin 45 um from the nearest changed cell, on a net that the round did not touch:
+
+::
+
+   [ERROR DRT-1231] Pin u_leaf_cache.g_slot\[25\].tag_entry\[22\]_reg/D does not have access point
 
 Top, T18 trial on R14's clock-stage views
 -----------------------------------------

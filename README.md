@@ -57,8 +57,8 @@ You need the tools installed on this machine: `signoff` (the project's sign-off 
 | `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the throughput runs, the slice through global placement with its constraint, floorplan and scan checks, and the early constraint checks of both levels |
 | `make bench` | builds the testbench with Verilator and runs the sign-off bench's 10 runs (`scripts/run_bench.sh RUN ...` for some, `BENCH_ENGINES=N` for another engine count) |
 | `make bench-throughput` | the throughput runs `workload_block` and `workload_diagonal` at `ENGINES` = 1 and 3, each engine count in a build of its own; fails below 1.0 voxel test per engine per cycle |
-| `make LEVEL=vtu_slice place` | synthesis, floorplan, power grid and placement of the slice; the later stages are `clock`, `global_route` (with timing repair on the global route's wires), `route`, `eco` (timing repair on the routed level), `eco_route` (every net routed again), `eco2` (a second repair on the rerouted level's own extraction), `eco2_route` (only the changed nets routed, beside the old wires), `eco_vt` (hold misses mended by a slower threshold voltage and, at the top, failing setup paths sped up by a faster one, with no new route), `final` and `gds`, and `image IMAGE_STAGE=place` draws a stage from the database at hand |
-| `make vtu-place`, `vtu-gds` | the top's stages, with the slice's views (`make slice-views`); between `vtu-eco2-route` and `vtu-eco-vt` the top has a third ECO round on the routed level, `vtu-eco3`, and the route of its changed nets, `vtu-eco3-route` |
+| `make LEVEL=vtu_slice place` | synthesis, floorplan, power grid and placement of the slice; the later stages are `clock`, `global_route` (with timing repair on the global route's wires), `route`, `eco` (timing repair on the routed level), `eco_route` (every net routed again), `eco2` (a second repair on the rerouted level's own extraction), `eco2_route` (only the changed nets routed, beside the old wires), `eco3` (a third repair on the routed level's extraction: hold by resizing, repeaters moved to the middle of long routed wires, clock buffers moved to their sinks) and `eco3_route`, `eco_vt` (failing setup paths sped up by a faster threshold voltage and hold misses mended by a slower one, with no new route), `final` and `gds`, and `image IMAGE_STAGE=place` draws a stage from the database at hand |
+| `make vtu-place`, `vtu-gds` | the top's stages, as the slice's with a `vtu-` prefix (`vtu-eco3-route`, for example), on the slice's views (`make slice-views`) |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each, builds and checks the views, runs the project's own checks and writes each step's time and peak memory to `build/signoff-run/summary.txt` (hours; outside CI; `RELEASE=1` adds `signoff run --release` at both levels) |
 | `make check-latency`, `check-reset-x`, `check-vt-share`, `check-scan`, `check-floorplan`, `check-bumps`, `flat-timing` | the project's own checks; each has a `test-` target that shows it failing on a bad input |
 | `make grid-drop` | OpenROAD's drop analysis of the top's grid alone, each slice drawn at one point, to compare grids (run P1) |
