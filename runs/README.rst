@@ -578,14 +578,14 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - `top_route_t17.rst`_; SIGNOFF PASS
    * - R14
      - ``vtu_slice``
-     - 075e22d (one setup unit and three lanes per engine), flow 075e22d; from eco_route on, flow 067760e, then 92af911
-     - synthesis, placement, clock tree, global route, detailed route, the first ECO round, its route of every net, and the second round; its route of the changed nets stopped three times on DRT-1231, and the route of every net that follows was not run
-     - +4.7 after placement, -41.0 after the clock stage, +7.7 after the global route, -348.5 on the routed extraction, -1.5 estimated after the first ECO round, -70.0 on eco_route's extraction, +10.9 estimated after the second round
-     - 0 after the global route, -33,035 on the routed extraction, -1,344 on eco_route's extraction
-     - +8.7 at FF estimated after the first ECO round, +10.0 after the second
+     - 075e22d (one setup unit and three lanes per engine), flow 075e22d; from eco_route on, flow 067760e, then 92af911 and c831dc0; from eco3 on, flow a4f67f4
+     - synthesis, placement, clock tree, global route, detailed route, the first ECO round, its route of every net, and the second round; its route of the changed nets stopped three times on DRT-1231, and its route of every net followed; then the third ECO round (hold by resizing, repeaters moved), whose route of 19 changed nets stopped once on DRT-1231 and was in its second attempt when recorded
+     - +4.7 after placement, -41.0 after the clock stage, +7.7 after the global route, -348.5 on the routed extraction, -1.5 estimated after the first ECO round, -70.0 on eco_route's extraction, +10.9 estimated after the second round, -27.7 on eco2_route's extraction
+     - 0 after the global route, -33,035 on the routed extraction, -1,344 on eco_route's extraction, -209 on eco2_route's extraction
+     - +8.7 at FF estimated after the first ECO round, +10.0 after the second, -13.7 on eco2_route's extraction, +1.1 after the third round's resizing (timer, before its route)
      - 0
-     - 0 after the detailed route (8 passes, 3 h 5 min) and after eco_route (6 passes, 2 h 25 min)
-     - 76,762 (synthesis), 103,114 after the global route, 104,819 after the first ECO round, 105,509 after the second
+     - 0 after the detailed route (8 passes, 3 h 5 min), after eco_route (6 passes, 2 h 25 min) and after eco2_route's route of every net (8 passes, 2 h 21 min)
+     - 76,762 (synthesis), 103,114 after the global route, 104,819 after the first ECO round, 105,509 after the second, 105,510 after the third
      - 
      - `slice_route_r14.rst`_
    * - T18 trial

@@ -36,10 +36,10 @@ Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGIN
 On the RTL before commit 6ad95f0 both levels went through the flow to GDS and each passed its own whole sign-off run: the slice of R13 (`runs/slice_eco2_r12.rst`) and the top of T17 on R13's views (`runs/top_route_t17.rst`), with the project's own checks passing on both but for the latency check's listed miss, and the hand-off views of T17 and R13 passing their own check (13 parts). Those layouts do not hold the present slice RTL. Its flow, with the ECO rounds that brought R13 and T17 to sign-off, is unchanged, except that the top's repair now times the slice by its budget model.
 
 Open:
-- the slice on the present RTL (R14): synthesis, placement, clock tree, global route (+7.7 ps, no overflow), the detailed route (clean after 8 passes, -348.5 ps on its extraction, on long nets that the route lengthened), the first ECO round and its route of every net (clean after 6 passes, -70.0 ps on its extraction) and the second round (+10.9 ps and +10.0 ps of hold at FF by estimate) are done. The second round's route of its changed nets stopped three times on DRT-1231 at pins of untouched registers, which `flow/vtu_slice/eco2_stop_pins.tcl` now names, so by the stage's rule it routes every net next (about 2.5 hours), not yet run. That route, `eco_vt`, GDS, the slice's whole sign-off run, its views and the project's own checks on it are not done (`runs/slice_route_r14.rst`);
+- the slice on the present RTL (R14): synthesis, placement, clock tree, global route (+7.7 ps, no overflow), the detailed route (clean after 8 passes, -348.5 ps on its extraction, on long nets that the route lengthened), the first ECO round and its route of every net (clean after 6 passes, -70.0 ps on its extraction), the second round (+10.9 ps and +10.0 ps of hold at FF by estimate) and, after three stops of its changed nets' route on DRT-1231, its route of every net (clean after 8 passes) are done. That route's extraction reads -27.7 ps of setup on 27 endpoints and -13.7 ps of hold at FF on 4. The slice therefore runs the third ECO round too (commit a4f67f4): it resized 5 cells for hold (+1.1 ps by the timer) and moved 5 repeaters, and the route of its 19 changed nets stopped once on DRT-1231, 45 um from any change, and was in its second attempt when this was written. The round's route, `eco_vt` (which now speeds up failing setup paths by a faster threshold voltage), GDS, the slice's whole sign-off run, its views and the project's own checks on it are not done (`runs/slice_route_r14.rst`);
 - the top on R14's final views (T18): a trial to its global route on R14's clock-stage views read -74.5 ps with the budget model, which asked only 53 slice inputs for up to 5 ps more hold at FF on placement wires. The trial's route stage read -1,140.0 ps on its fresh global route, where the router had sent long nets of node fetch round the upper SRAM block on M2 and M3. The top's route stage now routes globally with resistance and slack weighted (`-resistance_aware`), which read -23.5 ps on the same netlist with no overflow, and it allows up to 100 overflows for the detailed router (that stop has not yet been seen to act). Its detailed route and every later stage on R14's final views, the sign-off run and flat timing of the pair are not done;
 - flat timing (`signoff/pending`), last run on T17 with R13: hold missed at FF by 4.9 ps on 5 paths into a slice, and the top's side of 37 of 56 port groups missed its share's hold term, because the top's repair saw the slice's timing model rather than its budget; the budget model is the fix, not yet shown on a routed top;
-- `flow/vtu/route.tcl` repeats the detailed-route part of `flow/lib/route.tcl`, and `flow/lib/eco_measured.tcl` the repair procedure of `flow/lib/eco.tcl`, because the slice's stage stamps hash the library files' bytes and a change there would send R14 back to its route; they are to be joined when the slice is next laid out from its start;
+- `flow/vtu/route.tcl` repeats the detailed-route part of `flow/lib/route.tcl`, `flow/lib/eco_measured.tcl` the repair procedure of `flow/lib/eco.tcl`, and `flow/lib/eco3_route.tcl` and `eco3_detail.tcl` the second round's `eco2_route.tcl` and `eco2_detail.tcl`, because the slice's stage stamps hash the library files' bytes and a change there would send R14 back to its route; they are to be joined when the slice is next laid out from its start. The threshold-voltage stage is one file for both levels (`flow/lib/eco_vt.tcl`, commit a4f67f4);
 - release 1.0, which waits for both levels, flat timing and a `make signoff` run from a clean checkout (about 12 hours in sequence);
 - the restart that loses the same-cycle arbitration (`signoff/pending`, 11 cycles against 8, 2 of 25 contended samples on the RTL of 075e22d);
 - the mutants that survive on the RTL of 075e22d with the bench of 599d3cc. In the slice: 11 (the engine's standby choice where that lane is not ready; a SAT miter of `vtu_dda_engine` against the mutant shows every output and next state equal, a proof that sign-off's own did not finish on the whole slice), 106 (which of two ready lanes walks first after a hit), 18 (the order of records that meet at the record stage, which the interface specification leaves free), 29 (a second wake of a ray that holds its slot, which the hold itself prevents), and 99 and 104 (the ray store's read order and the restart pipeline's `pipe_ready`, which change only timing: the workload figure reads 1.1380 and 1.1373 against 1.1389, with the same records and counts). At the top: 18 (the SW slice's lower-cache hash bit, which moves every slot alike at lookup, allocation and fill, so hits, evictions and fetches stay the same) and 94 (the register block's read address taken every edge, while the read data is loaded only from the word taken at the handshake). None of these changes what the specification fixes at the ports, so no test can catch them; slice 18, 99 and 104 would need a bound on record-stage wait or store arbitration that the specification does not state. The top's 20 (a leaf tag never written in one slot of `u_slice_ne`) is caught by the per-word fetch limit of the workload runs (commit 19bfa5d), its 30 (a record-stage grant that clears lane 2 unloaded) by the backpressure run's stalled cached stream (commit 599d3cc, a catch that depends on lane 2 being picked during a stall), and its 104 by the latency run's tie phase (commit 3caa055).
