@@ -228,6 +228,44 @@ The route of the 19 changed nets stopped in its first pass with DRT-1231 at a pi
 
    [ERROR DRT-1231] Pin u_leaf_cache.g_slot\[25\].tag_entry\[22\]_reg/D does not have access point
 
+The second attempt took the wires off the 823 nets within 5 um of that pin and routed clean after 7 passes in 1 hour 38 minutes (peak 36.1 GB), so the stage took 2 hours 7 minutes in all:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3282.
+   [INFO DRT-0199]   Number of violations = 1370.
+   [INFO DRT-0199]   Number of violations = 1317.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   flow: openroad vtu_slice/eco3_route.tcl peak 35.28 GB in 7629 s
+
+The stop pin is kept with the checksum of ``eco3.odb`` in the build folder only. Naming it in a committed list now would change the stage's stamp and route R14 again, so a rebuild from the start stops there once and tries again by itself.
+
+``eco_vt`` then read the new extraction. Its setup step sped up 16 cells by one threshold voltage on the paths to ``u_ray_store.next_free[2]``, ``lower_match[25]`` (which the other ``lower_match`` paths share) and a leaf-slot clock gate's enable, and its hold step slowed 45 cells (launching registers, and gates before the leaf-mask SRAMs' write-data pins) where the paths through them keep 40 ps of setup:
+
+::
+
+   flow: eco_vt: u_ray_store.next_free[2]_reg/D setup -28.2 to 3.6 ps
+   flow: eco_vt: u_miss_unit.lower_match[25]_reg/D setup -15.4 to 3.2 ps
+   flow: eco_vt: u_leaf_cache.g_slot[38].u_tag_gate.u_icg/ENA setup -5.2 to 4.7 ps
+   flow: eco_vt: 45 cells swapped, hold WNS 5.1 ps
+
+The stage's own worst setup figure after its swaps read -1,651.2 ps, as the third round's report after its moves had read -1,527.4 ps. A new session on the final database and its extraction, with both corners, reads +3.2 ps of setup at SS and +5.1 ps of hold at FF, and the final stage alone reads the same setup:
+
+::
+
+   flow: final: WNS 3.2 ps, TNS 0.0 ps, SLVT 1616 of 511707 cells
+   u_miss_unit.lower_match[25]_reg/D (SDFHx1_ASAP7_75t_L) 1645.88 1642.67    3.21 (MET)
+   u_leaf_cache.u_low.u_macro/wd_in[28] (fakeram7_64x256)  427.01  432.07    5.06 (MET)
+
+The cause of the stale figure inside the stage was not read. The stage's decisions use the slack of each endpoint, found again after each swap, and the result is judged only in new sessions.
+
+The final slice (``make LEVEL=vtu_slice IMAGE_STAGE=final image``, scaled to 1,000 pixels):
+
+.. image:: images/vtu_slice_final_r14.png
+
 Top, T18 trial on R14's clock-stage views
 -----------------------------------------
 
