@@ -579,15 +579,15 @@ Each row is one run of the flow that decided something. Timing is at the slow co
    * - R14
      - ``vtu_slice``
      - 075e22d (one setup unit and three lanes per engine), flow 075e22d; from eco_route on, flow 067760e, then 92af911 and c831dc0; from eco3 on, flow a4f67f4
-     - synthesis, placement, clock tree, global route, detailed route, the first ECO round, its route of every net, and the second round; its route of the changed nets stopped three times on DRT-1231, and its route of every net followed; then the third ECO round (hold by resizing, repeaters moved), whose route of 19 changed nets stopped once on DRT-1231 and was in its second attempt when recorded
-     - +4.7 after placement, -41.0 after the clock stage, +7.7 after the global route, -348.5 on the routed extraction, -1.5 estimated after the first ECO round, -70.0 on eco_route's extraction, +10.9 estimated after the second round, -27.7 on eco2_route's extraction
-     - 0 after the global route, -33,035 on the routed extraction, -1,344 on eco_route's extraction, -209 on eco2_route's extraction
-     - +8.7 at FF estimated after the first ECO round, +10.0 after the second, -13.7 on eco2_route's extraction, +1.1 after the third round's resizing (timer, before its route)
+     - the whole flow to GDS: synthesis, placement, clock tree, global route, detailed route, the first ECO round and its route of every net, the second round (its route of the changed nets stopped three times on DRT-1231, so every net was routed), the third round (5 cells resized for hold, 5 repeaters moved; its route of 19 changed nets clean on the second attempt), eco_vt (16 cells sped up, 45 slowed), final, GDS, views, and a whole sign-off run
+     - +4.7 after placement, -41.0 after the clock stage, +7.7 after the global route, -348.5 on the routed extraction, -1.5 estimated after the first ECO round, -70.0 on eco_route's extraction, +10.9 estimated after the second round, -27.7 on eco2_route's extraction, +3.2 after eco_vt (whole sign-off)
+     - 0 after the global route, -33,035 on the routed extraction, -1,344 on eco_route's extraction, -209 on eco2_route's extraction, 0 after eco_vt
+     - +8.7 at FF estimated after the first ECO round, +10.0 after the second, -13.7 on eco2_route's extraction, +1.1 after the third round's resizing (timer), +5.1 at FF after eco_vt (whole sign-off)
      - 0
-     - 0 after the detailed route (8 passes, 3 h 5 min), after eco_route (6 passes, 2 h 25 min) and after eco2_route's route of every net (8 passes, 2 h 21 min)
+     - 0 after the detailed route (8 passes, 3 h 5 min), eco_route (6 passes, 2 h 25 min), eco2_route's route of every net (8 passes, 2 h 21 min) and eco3_route (7 passes, 1 h 38 min); sign-off DRC passes
      - 76,762 (synthesis), 103,114 after the global route, 104,819 after the first ECO round, 105,509 after the second, 105,510 after the third
      - 
-     - `slice_route_r14.rst`_
+     - `slice_route_r14.rst`_; sign-off fails on rtl only (1 output, 10,165 registers and 220 macro inputs differ from the RTL, cause not read)
    * - T18 trial
      - ``vtu``
      - b0a3657, flow 075e22d

@@ -399,8 +399,28 @@ The trial's plain route had 757,806 um of wire.
 
 A second idea, repeated repair on fresh routes, was tried first and failed. Three rounds of the global-route stage's repair (slew, setup and hold), each followed by a fresh plain route of the whole level, read -315.7, -951.6 and -980.2 ps with hold at FF -37.7, -56.5 and -223.3 ps: each fresh route gives other nets detours, and the repair's new nets take some of them. The first attempt of that probe stopped with signal 8 in the legalizer's ``pointOffMacro``, called by ``insert_buffer`` before any ``detailed_placement`` in the session.
 
+The slice's sign-off run
+------------------------
+
+The whole run (``signoff run signoff/vtu_slice.toml --record -j 8``, flow of commit a4f67f4) passes 27 of its checks and fails one:
+
+::
+
+   PASS  slack        36 of 36 items passed, 1235 s
+   PASS  electrical   13 of 13 items passed, 1233 s
+   PASS  ir           2 of 2 items passed, 1256 s
+   FAIL  rtl          3 of 6 items passed, 1211 s
+           fail outputs: 1 of 190 outputs differ from the RTL: ray_in_credit
+           fail registers: 10165 of 16180 registers' next states differ from the RTL: first_test, g_engine[0].u_engine.g_lane[0].u_lane.mask[0], ...
+           fail macros: 220 of 1199 macro inputs differ from the RTL: u_ray_store.u_sram_b.u_macro/wd_in[0], ...
+           note: 47 registers of the RTL have no partner: u_miss_unit.fill_count[1], u_miss_unit.fill_count[0], u_miss_unit.head_wait[0], g_engine[0].u_engine.walking[1], g_engine[0].u_engine.walking[0] and 42 more
+           note: 36 registers of the final netlist have no partner: g_engine[0].u_engine.g_lane[1].u_lane.empty_reg, g_engine[0].u_engine.g_lane[1].u_lane.finished_miss_reg, ... and 31 more
+
+Setup is +3.2 ps at SS and hold +5.1 ps at FF in ``func``, and the static drop 0.34% on VDD and 0.32% on VSS against the slice's 0.5%. The same run's gate-level simulation passes all 20 of its runs, and ``equiv``, which compares the final netlist with the synthesized one, passes, so the final netlist is the synthesized one. The ``rtl`` check compares it with the RTL register by register, and it had not run on the RTL of 075e22d before: CI runs only the lock, design and bench checks. The registers without a partner are the first lead, since a register that the check cannot pair reads as a free input to everything it feeds, but the cause has not been read. The miss stands in ``signoff/pending`` under ``vtu_slice:rtl``.
+
 What was not run
 ----------------
 
-- The slice's ``eco2_route`` to its end and the stages after it (``eco_vt``, final, GDS), its sign-off run, its views from the final database, and the project's own checks on the new slice.
-- The top's route stage with the resistance-weighted global route beyond that global route (its detailed route has not run), every later stage on R14's final views, the top's sign-off run, and flat timing of the pair.
+- The views check (``make check-views``) and the project's own checks on R14 (floorplan, scan, Vt share), and the count of the final netlist's cells.
+- The cause of the ``rtl`` miss.
+- T18 on R14's final views: the final abstract differs from the clock stage's, which the trial used, so T18 starts again at its floorplan. It was started and has no result. The top's sign-off run and flat timing of the pair have not run.

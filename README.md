@@ -4,7 +4,7 @@ Psyllidon-VTU is the sparse-volume traversal unit of a rendering GPU: one tile f
 
 ![The top level after routing (run T17)](runs/images/vtu_final_t17.png)
 
-The design is **not signed off**. The slice's RTL changed after the last layouts, for throughput: each engine now has a ray setup unit and three lanes of its own, and a step that tests no voxel takes no engine cycle (commits 6ad95f0, f650938 and 075e22d). Both levels are therefore being built again from that RTL, the slice as run R14 and the top, on R14's views, as run T18 (`runs/slice_route_r14.rst`). The last layouts, the slice of run R13 and the top of run T17, were built from the RTL before that change. Each passed its own whole `signoff run` (SIGNOFF PASS, the slice with setup +1.9 ps at SS and hold +4.9 ps at FF, the top with +1.5 ps and +2.5 ps), and flat timing of the two together failed: hold at FF missed by 4.9 ps on 5 paths from the top into a slice, and the top's side of 37 of 56 slice port groups missed its share's hold term, because the top's own timing saw the slice's timing model rather than its budget. The top's repair now times the slice by a model held to its port budgets. Layout figures in the table below that name R13 or T17 describe the RTL before commit 6ad95f0. The release run from a clean checkout has not been made. The figures come from the runs named, on the commits given in `runs/README.rst`.
+The design is **not signed off**. The slice's RTL changed after the last signed layouts, for throughput: each engine now has a ray setup unit and three lanes of its own, and a step that tests no voxel takes no engine cycle (commits 6ad95f0, f650938 and 075e22d). Both levels are therefore built again from that RTL, the slice as run R14 and the top, on R14's views, as run T18 (`runs/slice_route_r14.rst`). R14 is laid out to GDS, and its whole `signoff run` passes every check but one: setup +3.2 ps at SS, hold +5.1 ps at FF, IR drop 0.34% and DRC, LVS and the electrical checks pass, and the comparison of the final netlist with the RTL (`rtl`) fails on 1 output, 10,165 register next states and 220 macro inputs, with 47 registers of the RTL and 36 of the netlist left without a partner, while the same run's gate-level simulation and the comparison with the synthesized netlist pass. Its cause is not yet read (`signoff/pending`). T18 has been started on R14's views and has no result. The last signed layouts, the slice of run R13 and the top of run T17, were built from the RTL before the change. Each passed its own whole `signoff run` (SIGNOFF PASS, the slice with setup +1.9 ps at SS and hold +4.9 ps at FF, the top with +1.5 ps and +2.5 ps), and flat timing of the two together failed: hold at FF missed by 4.9 ps on 5 paths from the top into a slice, and the top's side of 37 of 56 slice port groups missed its share's hold term, because the top's own timing saw the slice's timing model rather than its budget. The top's repair now times the slice by a model held to its port budgets. Layout figures in the table below that name R13 or T17 describe the RTL before commit 6ad95f0. The release run from a clean checkout has not been made. The figures come from the runs named, on the commits given in `runs/README.rst`.
 
 **RTL freeze** is declared at commit d787a6a, with the outline 613.44 x 306.72 um (2:1) for the top and 265.32 x 135.0 um for each slice, which the slices' 54% start utilization and the floorplan of the specification give. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit. The top's RTL has changed once since, at commit b0a3657, which gives each slice its own copy of node fetch's fill registers, for the flat timing overrun at the fill ports (run T8: 1,055.9 ps at `fill_data[61]` of `u_slice_ne` against the slice's 695 ps). The slice's RTL changed at commits 6ad95f0, f650938 and 075e22d, because the throughput runs read 0.454 voxel tests per engine per cycle at `ENGINES` = 3 and 0.964 on near-diagonal walks at `ENGINES` = 1, against the specification's 1.0.
 
@@ -12,8 +12,8 @@ The design is **not signed off**. The slice's RTL changed after the last layouts
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, no negative slack at sign-off | slice: +1.9 ps (whole sign-off run, R13). Top: +1.5 ps (whole sign-off run, T17). Flat: +1.6 ps in `func` (T17 with R13) | R13 (flow 25abf52), T17 (flow 12308d6) |
-| hold at FF | no negative slack | slice +4.9 ps at FF (R13); top +2.5 ps at FF (T17); flat -4.9 ps at FF on 5 endpoints, all paths from the top into a slice (T17 with R13) | R13, T17 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, no negative slack at sign-off | slice: +3.2 ps (whole sign-off run, R14; R13 +1.9 ps). Top: +1.5 ps (whole sign-off run, T17, on R13). Flat: +1.6 ps in `func` (T17 with R13) | R14 (flow a4f67f4), R13 (flow 25abf52), T17 (flow 12308d6) |
+| hold at FF | no negative slack | slice +5.1 ps at FF (R14; R13 +4.9 ps); top +2.5 ps at FF (T17); flat -4.9 ps at FF on 5 endpoints, all paths from the top into a slice (T17 with R13) | R14, R13, T17 |
 | throughput | at least 1.0 voxel test per engine per cycle, at every `ENGINES` from 1 to 3 | `workload` 1.139; `workload_block` 1.141 at `ENGINES` = 1 and 1.141 at 3; `workload_diagonal` 1.110 and 1.107 (`FIGURE steps_per_engine_cycle`) | `make bench-throughput` and `make bench` on the RTL of 075e22d |
 | engines per slice | 1 to 3, plan 2 | 1, chosen by synthesis: 76,762 slice cells at 1 engine, 101,805 at 2 and 125,711 at 3 | synthesis of the RTL of 075e22d; `runs/engines.rst` for the first choice |
 | slice cells | plan 26,000, specification limit 52,000 (size check 78,000) | 76,762 after synthesis, 86,371 after placement and 99,372 after the clock stage (R14); before commit 6ad95f0 72,380 after synthesis | R14 |
@@ -24,7 +24,7 @@ The design is **not signed off**. The slice's RTL changed after the last layouts
 | routing layers | slice to M6, top to M7, M8 and M9 for power | slice signals and pins to M6, top to M7, top supply pins on M9 | floorplan check, C4 and T5 |
 | scan | every flop but the reset synchronizers on a chain, 8 chains per level, 40 ports | slice 8 chains of 1,909 flops (R13), top 8 of 1,019 or 1,020 (T17), 32 straight through to the slices | `make check-scan`, R13 and T17 |
 | restart and descent latencies | restart at most 7 cycles uncontended, plus one per contender; descent at most 8 | restart 7 (438 samples), descent 7 (306 samples); a restart that loses the same-cycle arbitration takes 11 (2 of 25 contended samples, pending) | `make check-latency` on the RTL of 075e22d, bench of 8c85727 |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.29% VDD, 0.28% VSS (sign-off, R13); top 1.31% VDD, 1.61% VSS from the package's bumps, with each slice at the 44.6 mW of its own run (sign-off, T17; T12 and T16 read the same) | R13, T17 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.34% VDD, 0.32% VSS (sign-off, R14; R13 0.29% and 0.28%); top 1.31% VDD, 1.61% VSS from the package's bumps, with each slice at the 44.6 mW of its own run (sign-off, T17; T12 and T16 read the same) | R14, T17 |
 | testbench | every run passes, all runs under 40 s | 10 of 10 runs pass, 30.4 to 34.2 s together on a loaded machine; the workload run fails below 1.0 | signoff bench on the RTL of 075e22d with the bench of 3caa055 |
 | coverage | 90% of lines and branches | passes at both levels (slice 99.8% and 99.3%, top 99.9% and 99.5%) | signoff coverage on fac4a86 (RTL of 075e22d), CI trial |
 | mutants | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | signoff mutants on the RTL of 075e22d with the bench of 599d3cc |
@@ -36,8 +36,8 @@ Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGIN
 On the RTL before commit 6ad95f0 both levels went through the flow to GDS and each passed its own whole sign-off run: the slice of R13 (`runs/slice_eco2_r12.rst`) and the top of T17 on R13's views (`runs/top_route_t17.rst`), with the project's own checks passing on both but for the latency check's listed miss, and the hand-off views of T17 and R13 passing their own check (13 parts). Those layouts do not hold the present slice RTL. Its flow, with the ECO rounds that brought R13 and T17 to sign-off, is unchanged, except that the top's repair now times the slice by its budget model.
 
 Open:
-- the slice on the present RTL (R14): synthesis, placement, clock tree, global route (+7.7 ps, no overflow), the detailed route (clean after 8 passes, -348.5 ps on its extraction, on long nets that the route lengthened), the first ECO round and its route of every net (clean after 6 passes, -70.0 ps on its extraction), the second round (+10.9 ps and +10.0 ps of hold at FF by estimate) and, after three stops of its changed nets' route on DRT-1231, its route of every net (clean after 8 passes) are done. That route's extraction reads -27.7 ps of setup on 27 endpoints and -13.7 ps of hold at FF on 4. The slice therefore runs the third ECO round too (commit a4f67f4): it resized 5 cells for hold (+1.1 ps by the timer) and moved 5 repeaters, and the route of its 19 changed nets stopped once on DRT-1231, 45 um from any change, and was in its second attempt when this was written. The round's route, `eco_vt` (which now speeds up failing setup paths by a faster threshold voltage), GDS, the slice's whole sign-off run, its views and the project's own checks on it are not done (`runs/slice_route_r14.rst`);
-- the top on R14's final views (T18): a trial to its global route on R14's clock-stage views read -74.5 ps with the budget model, which asked only 53 slice inputs for up to 5 ps more hold at FF on placement wires. The trial's route stage read -1,140.0 ps on its fresh global route, where the router had sent long nets of node fetch round the upper SRAM block on M2 and M3. The top's route stage now routes globally with resistance and slack weighted (`-resistance_aware`), which read -23.5 ps on the same netlist with no overflow, and it allows up to 100 overflows for the detailed router (that stop has not yet been seen to act). Its detailed route and every later stage on R14's final views, the sign-off run and flat timing of the pair are not done;
+- the slice on the present RTL (R14): laid out to GDS through three ECO rounds (`runs/slice_route_r14.rst`). The second round's route of every net read -27.7 ps of setup on 27 endpoints and -13.7 ps of hold at FF on 4, so the slice now runs the third round too (commit a4f67f4), which resized 5 cells for hold and moved 5 repeaters; the route of its 19 changed nets was clean on its second attempt, after one stop on DRT-1231 45 um from any change, and `eco_vt` sped up 16 cells for setup and slowed 45 for hold. Its whole sign-off run fails only on `rtl` (above, listed in `signoff/pending`, cause not yet read). Its views are written; the views check, the project's own checks on R14 and the cell count of its final netlist have not been run;
+- the top on R14's final views (T18): a trial to its global route on R14's clock-stage views read -74.5 ps with the budget model, which asked only 53 slice inputs for up to 5 ps more hold at FF on placement wires. The trial's route stage read -1,140.0 ps on its fresh global route, where the router had sent long nets of node fetch round the upper SRAM block on M2 and M3. The top's route stage now routes globally with resistance and slack weighted (`-resistance_aware`), which read -23.5 ps on the same netlist with no overflow, and it allows up to 100 overflows for the detailed router (that stop has not yet been seen to act). R14's final abstract differs from its clock stage's, so T18 restarts at its floorplan; it was started on R14's final views and has no result yet. Every stage of T18, the top's sign-off run and flat timing of the pair are not done;
 - flat timing (`signoff/pending`), last run on T17 with R13: hold missed at FF by 4.9 ps on 5 paths into a slice, and the top's side of 37 of 56 port groups missed its share's hold term, because the top's repair saw the slice's timing model rather than its budget; the budget model is the fix, not yet shown on a routed top;
 - `flow/vtu/route.tcl` repeats the detailed-route part of `flow/lib/route.tcl`, `flow/lib/eco_measured.tcl` the repair procedure of `flow/lib/eco.tcl`, and `flow/lib/eco3_route.tcl` and `eco3_detail.tcl` the second round's `eco2_route.tcl` and `eco2_detail.tcl`, because the slice's stage stamps hash the library files' bytes and a change there would send R14 back to its route; they are to be joined when the slice is next laid out from its start. The threshold-voltage stage is one file for both levels (`flow/lib/eco_vt.tcl`, commit a4f67f4);
 - release 1.0, which waits for both levels, flat timing and a `make signoff` run from a clean checkout (about 12 hours in sequence);
