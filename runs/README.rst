@@ -587,7 +587,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 after the detailed route (8 passes, 3 h 5 min), eco_route (6 passes, 2 h 25 min), eco2_route's route of every net (8 passes, 2 h 21 min) and eco3_route (7 passes, 1 h 38 min); sign-off DRC passes
      - 76,762 (synthesis), 103,114 after the global route, 104,819 after the first ECO round, 105,509 after the second, 105,510 after the third
      - 
-     - `slice_route_r14.rst`_; sign-off fails on rtl only (1 output, 10,165 registers and 220 macro inputs differ from the RTL, cause not read)
+     - `slice_route_r14.rst`_; sign-off fails on clocks (port skew 90.4 ps at SS against 58.8, 4 clock pins over 60 ps at TT) and rtl (1 output, 10,165 registers and 220 macro inputs differ from the RTL); causes not read
    * - T18 trial
      - ``vtu``
      - b0a3657, flow 075e22d

@@ -402,9 +402,15 @@ A second idea, repeated repair on fresh routes, was tried first and failed. Thre
 The slice's sign-off run
 ------------------------
 
-The whole run (``signoff run signoff/vtu_slice.toml --record -j 8``, flow of commit a4f67f4) passes 27 of its checks and fails one:
+The whole run (``signoff run signoff/vtu_slice.toml --record -j 8``, flow of commit a4f67f4) fails two checks, ``clocks`` and ``rtl``:
 
 ::
+
+   FAIL  clocks       5 of 10 items passed, 1870 s
+           fail port_skew/func/SS/clk: 0.090387 ns (at most 0.0588), hit_out_data[13]_reg/CLK at 0.61, mean 0.5196; 10 of 592 port registers over
+           fail slew/func/TT: 76.092 ps (at most 60), u_leaf_cache.g_slot[46].tag_entry[10]_reg/CLK; 4 of 16193 pins over
+           fail port_skew/func/TT/clk: 0.065293 ns (at most 0.0588), hit_out_data[13]_reg/CLK at 0.4502, mean 0.3849; 6 of 592 port registers over
+           fail port_skew/func/FF/clk: 0.060797 ns (at most 0.0588), flush_in_reg/CLK at 0.3707, mean 0.3099; 5 of 592 port registers over
 
    PASS  slack        36 of 36 items passed, 1235 s
    PASS  electrical   13 of 13 items passed, 1233 s
@@ -416,7 +422,7 @@ The whole run (``signoff run signoff/vtu_slice.toml --record -j 8``, flow of com
            note: 47 registers of the RTL have no partner: u_miss_unit.fill_count[1], u_miss_unit.fill_count[0], u_miss_unit.head_wait[0], g_engine[0].u_engine.walking[1], g_engine[0].u_engine.walking[0] and 42 more
            note: 36 registers of the final netlist have no partner: g_engine[0].u_engine.g_lane[1].u_lane.empty_reg, g_engine[0].u_engine.g_lane[1].u_lane.finished_miss_reg, ... and 31 more
 
-Setup is +3.2 ps at SS and hold +5.1 ps at FF in ``func``, and the static drop 0.34% on VDD and 0.32% on VSS against the slice's 0.5%. The same run's gate-level simulation passes all 20 of its runs, and ``equiv``, which compares the final netlist with the synthesized one, passes, so the final netlist is the synthesized one. The ``rtl`` check compares it with the RTL register by register, and it had not run on the RTL of 075e22d before: CI runs only the lock, design and bench checks. The registers without a partner are the first lead, since a register that the check cannot pair reads as a free input to everything it feeds, but the cause has not been read. The miss stands in ``signoff/pending`` under ``vtu_slice:rtl``.
+Setup is +3.2 ps at SS and hold +5.1 ps at FF in ``func``, and the static drop 0.34% on VDD and 0.32% on VSS against the slice's 0.5%. The same run's gate-level simulation passes all 20 of its runs, and ``equiv``, which compares the final netlist with the synthesized one, passes, so the final netlist is the synthesized one. The ``rtl`` check compares it with the RTL register by register, and it had not run on the RTL of 075e22d before: CI runs only the lock, design and bench checks. The registers without a partner are the first lead, since a register that the check cannot pair reads as a free input to everything it feeds, but the cause has not been read. The miss stands in ``signoff/pending`` under ``vtu_slice:rtl``. No ECO round judges port skew, and the third round's move of clock buffers to their sinks left the buffers of the slow pins, whose sinks spread over 80 to 111 um; the clock paths of the skewed port registers have not been read. Both clock misses stand in ``signoff/pending`` too.
 
 What was not run
 ----------------

@@ -4,7 +4,7 @@ Psyllidon-VTU is the sparse-volume traversal unit of a rendering GPU: one tile f
 
 ![The top level after routing (run T17)](runs/images/vtu_final_t17.png)
 
-The design is **not signed off**. The slice's RTL changed after the last signed layouts, for throughput: each engine now has a ray setup unit and three lanes of its own, and a step that tests no voxel takes no engine cycle (commits 6ad95f0, f650938 and 075e22d). Both levels are therefore built again from that RTL, the slice as run R14 and the top, on R14's views, as run T18 (`runs/slice_route_r14.rst`). R14 is laid out to GDS, and its whole `signoff run` passes every check but one: setup +3.2 ps at SS, hold +5.1 ps at FF, IR drop 0.34% and DRC, LVS and the electrical checks pass, and the comparison of the final netlist with the RTL (`rtl`) fails on 1 output, 10,165 register next states and 220 macro inputs, with 47 registers of the RTL and 36 of the netlist left without a partner, while the same run's gate-level simulation and the comparison with the synthesized netlist pass. Its cause is not yet read (`signoff/pending`). T18 has been started on R14's views and has no result. The last signed layouts, the slice of run R13 and the top of run T17, were built from the RTL before the change. Each passed its own whole `signoff run` (SIGNOFF PASS, the slice with setup +1.9 ps at SS and hold +4.9 ps at FF, the top with +1.5 ps and +2.5 ps), and flat timing of the two together failed: hold at FF missed by 4.9 ps on 5 paths from the top into a slice, and the top's side of 37 of 56 slice port groups missed its share's hold term, because the top's own timing saw the slice's timing model rather than its budget. The top's repair now times the slice by a model held to its port budgets. Layout figures in the table below that name R13 or T17 describe the RTL before commit 6ad95f0. The release run from a clean checkout has not been made. The figures come from the runs named, on the commits given in `runs/README.rst`.
+The design is **not signed off**. The slice's RTL changed after the last signed layouts, for throughput: each engine now has a ray setup unit and three lanes of its own, and a step that tests no voxel takes no engine cycle (commits 6ad95f0, f650938 and 075e22d). Both levels are therefore built again from that RTL, the slice as run R14 and the top, on R14's views, as run T18 (`runs/slice_route_r14.rst`). R14 is laid out to GDS. In its whole `signoff run`, setup (+3.2 ps at SS), hold (+5.1 ps at FF), IR drop (0.34%), DRC, LVS and the electrical checks pass, and two checks fail. The clock check finds port-register skew of 90.4 ps at SS against 58.8 ps on 10 of 592 port registers, and 4 clock pins over 60 ps of slew at TT (76.1 ps). The comparison of the final netlist with the RTL (`rtl`) finds 1 output, 10,165 register next states and 220 macro inputs different, with 47 registers of the RTL and 36 of the netlist left without a partner, while the same run's gate-level simulation and the comparison with the synthesized netlist pass. The causes are not yet read (`signoff/pending`). T18 has been started on R14's views and has no result. The last signed layouts, the slice of run R13 and the top of run T17, were built from the RTL before the change. Each passed its own whole `signoff run` (SIGNOFF PASS, the slice with setup +1.9 ps at SS and hold +4.9 ps at FF, the top with +1.5 ps and +2.5 ps), and flat timing of the two together failed: hold at FF missed by 4.9 ps on 5 paths from the top into a slice, and the top's side of 37 of 56 slice port groups missed its share's hold term, because the top's own timing saw the slice's timing model rather than its budget. The top's repair now times the slice by a model held to its port budgets. Layout figures in the table below that name R13 or T17 describe the RTL before commit 6ad95f0. The release run from a clean checkout has not been made. The figures come from the runs named, on the commits given in `runs/README.rst`.
 
 **RTL freeze** is declared at commit d787a6a, with the outline 613.44 x 306.72 um (2:1) for the top and 265.32 x 135.0 um for each slice, which the slices' 54% start utilization and the floorplan of the specification give. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit. The top's RTL has changed once since, at commit b0a3657, which gives each slice its own copy of node fetch's fill registers, for the flat timing overrun at the fill ports (run T8: 1,055.9 ps at `fill_data[61]` of `u_slice_ne` against the slice's 695 ps). The slice's RTL changed at commits 6ad95f0, f650938 and 075e22d, because the throughput runs read 0.454 voxel tests per engine per cycle at `ENGINES` = 3 and 0.964 on near-diagonal walks at `ENGINES` = 1, against the specification's 1.0.
 
@@ -36,7 +36,7 @@ Closed: the specification (`doc/`), the full-size RTL of both levels with `ENGIN
 On the RTL before commit 6ad95f0 both levels went through the flow to GDS and each passed its own whole sign-off run: the slice of R13 (`runs/slice_eco2_r12.rst`) and the top of T17 on R13's views (`runs/top_route_t17.rst`), with the project's own checks passing on both but for the latency check's listed miss, and the hand-off views of T17 and R13 passing their own check (13 parts). Those layouts do not hold the present slice RTL. Its flow, with the ECO rounds that brought R13 and T17 to sign-off, is unchanged, except that the top's repair now times the slice by its budget model.
 
 Open:
-- the slice on the present RTL (R14): laid out to GDS through three ECO rounds (`runs/slice_route_r14.rst`). The second round's route of every net read -27.7 ps of setup on 27 endpoints and -13.7 ps of hold at FF on 4, so the slice now runs the third round too (commit a4f67f4), which resized 5 cells for hold and moved 5 repeaters; the route of its 19 changed nets was clean on its second attempt, after one stop on DRT-1231 45 um from any change, and `eco_vt` sped up 16 cells for setup and slowed 45 for hold. Its whole sign-off run fails only on `rtl` (above, listed in `signoff/pending`, cause not yet read). Its views are written; the views check, the project's own checks on R14 and the cell count of its final netlist have not been run;
+- the slice on the present RTL (R14): laid out to GDS through three ECO rounds (`runs/slice_route_r14.rst`). The second round's route of every net read -27.7 ps of setup on 27 endpoints and -13.7 ps of hold at FF on 4, so the slice now runs the third round too (commit a4f67f4), which resized 5 cells for hold and moved 5 repeaters; the route of its 19 changed nets was clean on its second attempt, after one stop on DRT-1231 45 um from any change, and `eco_vt` sped up 16 cells for setup and slowed 45 for hold. Its whole sign-off run fails on `clocks` (port skew and 4 slow clock pins) and on `rtl` (above, listed in `signoff/pending`, causes not yet read). Its views are written; the views check, the project's own checks on R14 and the cell count of its final netlist have not been run;
 - the top on R14's final views (T18): a trial to its global route on R14's clock-stage views read -74.5 ps with the budget model, which asked only 53 slice inputs for up to 5 ps more hold at FF on placement wires. The trial's route stage read -1,140.0 ps on its fresh global route, where the router had sent long nets of node fetch round the upper SRAM block on M2 and M3. The top's route stage now routes globally with resistance and slack weighted (`-resistance_aware`), which read -23.5 ps on the same netlist with no overflow, and it allows up to 100 overflows for the detailed router (that stop has not yet been seen to act). R14's final abstract differs from its clock stage's, so T18 restarts at its floorplan; it was started on R14's final views and has no result yet. Every stage of T18, the top's sign-off run and flat timing of the pair are not done;
 - flat timing (`signoff/pending`), last run on T17 with R13: hold missed at FF by 4.9 ps on 5 paths into a slice, and the top's side of 37 of 56 port groups missed its share's hold term, because the top's repair saw the slice's timing model rather than its budget; the budget model is the fix, not yet shown on a routed top;
 - `flow/vtu/route.tcl` repeats the detailed-route part of `flow/lib/route.tcl`, `flow/lib/eco_measured.tcl` the repair procedure of `flow/lib/eco.tcl`, and `flow/lib/eco3_route.tcl` and `eco3_detail.tcl` the second round's `eco2_route.tcl` and `eco2_detail.tcl`, because the slice's stage stamps hash the library files' bytes and a change there would send R14 back to its route; they are to be joined when the slice is next laid out from its start. The threshold-voltage stage is one file for both levels (`flow/lib/eco_vt.tcl`, commit a4f67f4);
