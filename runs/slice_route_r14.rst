@@ -427,7 +427,7 @@ Setup is +3.2 ps at SS and hold +5.1 ps at FF in ``func``, and the static drop 0
 What was not run
 ----------------
 
-- The end of the slice's sign-off run: its routing check was still checking tiles again in smaller pieces (tiles 17 and 21) when the session's runs ended, so the run printed no verdict and ``runs/signoff.csv`` has no row for it. Two other checks had not printed either.
+- The end of the slice's sign-off run: its routing check was still checking tiles again in smaller pieces (tiles 17 and 21) when the session's runs ended, so the run printed no verdict and ``runs/signoff.csv`` has no row for it. 25 checks had printed their result by then.
 
 - The views check (``make check-views``) and the project's own checks on R14 (floorplan, scan, Vt share), and the count of the final netlist's cells.
 - The cause of the ``rtl`` miss.
