@@ -402,9 +402,11 @@ A second idea, repeated repair on fresh routes, was tried first and failed. Thre
 The slice's sign-off run
 ------------------------
 
-The whole run (``signoff run signoff/vtu_slice.toml --record -j 8``, flow of commit a4f67f4) fails two checks, ``clocks`` and ``rtl``:
+The whole run (``signoff run signoff/vtu_slice.toml --record -j 8``, flow of commit a4f67f4) fails two checks, ``clocks`` and ``rtl``, and wrote no row to ``runs/signoff.csv``:
 
 ::
+
+   SIGNOFF FAIL vtu_slice (not signed off): 25 passed; failed: rtl, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
    FAIL  clocks       5 of 10 items passed, 1870 s
            fail port_skew/func/SS/clk: 0.090387 ns (at most 0.0588), hit_out_data[13]_reg/CLK at 0.61, mean 0.5196; 10 of 592 port registers over
@@ -427,7 +429,6 @@ Setup is +3.2 ps at SS and hold +5.1 ps at FF in ``func``, and the static drop 0
 What was not run
 ----------------
 
-- The end of the slice's sign-off run: its routing check was still checking tiles again in smaller pieces (tiles 17 and 21) when the session's runs ended, so the run printed no verdict and ``runs/signoff.csv`` has no row for it. 25 checks had printed their result by then.
 
 - The views check (``make check-views``) and the project's own checks on R14 (floorplan, scan, Vt share), and the count of the final netlist's cells.
 - The cause of the ``rtl`` miss.
