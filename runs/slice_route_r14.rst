@@ -402,7 +402,7 @@ A second idea, repeated repair on fresh routes, was tried first and failed. Thre
 The slice's sign-off run
 ------------------------
 
-The whole run (``signoff run signoff/vtu_slice.toml --record -j 8``, flow of commit a4f67f4) fails two checks, ``clocks`` and ``rtl``, and wrote no row to ``runs/signoff.csv``:
+The whole run (``signoff run signoff/vtu_slice.toml --record -j 8``, flow of commit a4f67f4) fails two checks, ``clocks`` and ``rtl``, and its row is in ``runs/signoff.csv``:
 
 ::
 

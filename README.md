@@ -4,7 +4,7 @@ Psyllidon-VTU is the sparse-volume traversal unit of a rendering GPU: one tile f
 
 ![The top level after routing (run T17)](runs/images/vtu_final_t17.png)
 
-The design is **not signed off**. The slice's RTL changed after the last signed layouts, for throughput: each engine now has a ray setup unit and three lanes of its own, and a step that tests no voxel takes no engine cycle (commits 6ad95f0, f650938 and 075e22d). Both levels are therefore built again from that RTL, the slice as run R14 and the top, on R14's views, as run T18 (`runs/slice_route_r14.rst`). R14 is laid out to GDS. In its whole `signoff run`, setup (+3.2 ps at SS), hold (+5.1 ps at FF), IR drop (0.34%), DRC, LVS and the electrical checks pass, and two checks fail. The clock check finds port-register skew of 90.4 ps at SS against 58.8 ps on 10 of 592 port registers, and 4 clock pins over 60 ps of slew at TT (76.1 ps). The comparison of the final netlist with the RTL (`rtl`) finds 1 output, 10,165 register next states and 220 macro inputs different, with 47 registers of the RTL and 36 of the netlist left without a partner, while the same run's gate-level simulation and the comparison with the synthesized netlist pass. The causes are not yet read (`signoff/pending`). The run ends `SIGNOFF FAIL vtu_slice (not signed off): 25 passed; failed: rtl, clocks`, and it wrote no row to `runs/signoff.csv`. T18 has been started on R14's views and has no result. The last signed layouts, the slice of run R13 and the top of run T17, were built from the RTL before the change. Each passed its own whole `signoff run` (SIGNOFF PASS, the slice with setup +1.9 ps at SS and hold +4.9 ps at FF, the top with +1.5 ps and +2.5 ps), and flat timing of the two together failed: hold at FF missed by 4.9 ps on 5 paths from the top into a slice, and the top's side of 37 of 56 slice port groups missed its share's hold term, because the top's own timing saw the slice's timing model rather than its budget. The top's repair now times the slice by a model held to its port budgets. Layout figures in the table below that name R13 or T17 describe the RTL before commit 6ad95f0. The release run from a clean checkout has not been made. The figures come from the runs named, on the commits given in `runs/README.rst`.
+The design is **not signed off**. The slice's RTL changed after the last signed layouts, for throughput: each engine now has a ray setup unit and three lanes of its own, and a step that tests no voxel takes no engine cycle (commits 6ad95f0, f650938 and 075e22d). Both levels are therefore built again from that RTL, the slice as run R14 and the top, on R14's views, as run T18 (`runs/slice_route_r14.rst`). R14 is laid out to GDS. In its whole `signoff run`, setup (+3.2 ps at SS), hold (+5.1 ps at FF), IR drop (0.34%), DRC, LVS and the electrical checks pass, and two checks fail. The clock check finds port-register skew of 90.4 ps at SS against 58.8 ps on 10 of 592 port registers, and 4 clock pins over 60 ps of slew at TT (76.1 ps). The comparison of the final netlist with the RTL (`rtl`) finds 1 output, 10,165 register next states and 220 macro inputs different, with 47 registers of the RTL and 36 of the netlist left without a partner, while the same run's gate-level simulation and the comparison with the synthesized netlist pass. The causes are not yet read (`signoff/pending`). The run ends `SIGNOFF FAIL vtu_slice (not signed off): 25 passed; failed: rtl, clocks`, and its row is in `runs/signoff.csv`. T18 has been started on R14's views and has no result. The last signed layouts, the slice of run R13 and the top of run T17, were built from the RTL before the change. Each passed its own whole `signoff run` (SIGNOFF PASS, the slice with setup +1.9 ps at SS and hold +4.9 ps at FF, the top with +1.5 ps and +2.5 ps), and flat timing of the two together failed: hold at FF missed by 4.9 ps on 5 paths from the top into a slice, and the top's side of 37 of 56 slice port groups missed its share's hold term, because the top's own timing saw the slice's timing model rather than its budget. The top's repair now times the slice by a model held to its port budgets. Layout figures in the table below that name R13 or T17 describe the RTL before commit 6ad95f0. The release run from a clean checkout has not been made. The figures come from the runs named, on the commits given in `runs/README.rst`.
 
 **RTL freeze** is declared at commit d787a6a, with the outline 613.44 x 306.72 um (2:1) for the top and 265.32 x 135.0 um for each slice, which the slices' 54% start utilization and the floorplan of the specification give. From here on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit. The top's RTL has changed once since, at commit b0a3657, which gives each slice its own copy of node fetch's fill registers, for the flat timing overrun at the fill ports (run T8: 1,055.9 ps at `fill_data[61]` of `u_slice_ne` against the slice's 695 ps). The slice's RTL changed at commits 6ad95f0, f650938 and 075e22d, because the throughput runs read 0.454 voxel tests per engine per cycle at `ENGINES` = 3 and 0.964 on near-diagonal walks at `ENGINES` = 1, against the specification's 1.0.
 
